@@ -1,0 +1,161 @@
+Mackenzie-BIR design review
+===========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Findings O1 to O5 concern ordinary operation, L1 to L5 limits,
+errors and mode changes, and B1 to B3 budgets. Findings R1 to R5 come from a
+second reading of the plan and of the interface rules. Every finding below
+held for the plan as first written; the plan and the interface note now carry
+each fix. The last column names the testbench run, protocol model or flow
+step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - high
+     - A ``WR_OWN`` looks up line L; a ``RD_SHARED`` to L looks it up two
+       cycles later, before the first update is written, sees L not busy and
+       overwrites the busy entry. A request can also miss a clear-busy write
+       and wait for a wakeup that has passed.
+     - S5 forwards from every table write issued after its own lookup and
+       from older updates not yet written. The clear-busy write wakes the
+       replay buffer.
+     - pipeline model; run ``hazards`` (two ports on one set at spacings 0
+       to 4)
+   * - O2
+     - high
+     - Masking the tracker's targets with the region's group dropped sharers
+       outside the group, and broadcast mode snooped hosts that the tracker
+       never waited for.
+     - The group never removes a recorded sharer. Final targets and the
+       region's timeout are written back to the tracker at S8, before any
+       acknowledgment can arrive.
+     - run ``broadcast`` (sharers inside and outside the group, both modes)
+   * - O3
+     - high
+     - Two completions for one port in one cycle from two banks, and one more
+       from the tracker path, with no place to hold them.
+     - Four-entry completion FIFO per bank, slot reserved at S3; per-port
+       arbiters; completion order is free.
+     - run ``stalls`` (``cpl_ready`` throttled at random); the scoreboard
+       checks one completion per request
+   * - O4
+     - medium
+     - Without a write mask the clear-busy write needs the whole entry, but
+       the tracker held no tag or requester.
+     - The completion path reads the payload RAM and returns tag and
+       requester to the bank for a full-entry write.
+     - run ``timeouts`` (sharer vector after a timeout)
+   * - O5
+     - medium
+     - An eviction tracker took the waiting request's payload, completed it,
+       and the request later completed again.
+     - Eviction trackers send no completion; the freed way wakes the waiting
+       request.
+     - run ``eviction``
+   * - L1
+     - high
+     - The victim's only sharer never acknowledges; the same way is chosen
+       again forever, and four such requests stop the bank.
+     - After an eviction timeout the victim stays and the waiting request
+       completes ``NOT_TRACKED`` without another eviction.
+     - run ``eviction`` (silent host on the victim); protocol model
+   * - L2
+     - high
+     - One host holds ``snp_ready`` low, the multicast register waits for its
+       credit and every bank stops.
+     - Timeout counted from allocation; the arbiter skips candidates whose
+       targets lack credit and S7 bounces a multicast that fails the final
+       check.
+     - run ``errors`` (one host's ``snp_ready`` low, the others measured)
+   * - L3
+     - high
+     - A double-bit error in a way with sharers is taken for a hit and
+       overwritten; later writers snoop nobody.
+     - The way is written poisoned and never allocated until cleared; while a
+       set holds a poisoned way every ``WR_OWN`` in it snoops the whole group.
+     - run ``errors`` (single and double error injection)
+   * - L4
+     - high
+     - The replay buffer is checked at S3 but filled at S5, so requests are
+       lost; a wakeup between S5 and insertion is missed.
+     - A lookup is issued only with a replay slot and a completion slot
+       reserved; each entry checks its wait condition again on insertion.
+     - pipeline model; run ``hazards`` (many ports on one busy line)
+   * - L5
+     - high
+     - A second region's staged word overwrites the first region's pending
+       change.
+     - The second word copies the entry into a commit register; table writes
+       get wait states while a commit is pending.
+     - run ``ownership`` (back-to-back commits during traffic)
+   * - B1
+     - high
+     - Two snoop slots per port and two acknowledgment credits cap a common
+       sharer at 0.5 multicasts per cycle.
+     - Five snoop entries per port and four acknowledgment credits.
+     - run ``workload`` (``multicast_rate``)
+   * - B2
+     - high
+     - Broadcast mode widens the targets at S7 to a port whose snoop queue is
+       full.
+     - Credits are checked again at S7 on the final targets; a failing
+       multicast is bounced back to its bank.
+     - run ``broadcast`` (one full snoop queue)
+   * - B3
+     - medium
+     - The channels between macro columns came out below the 14 um that rows
+       need for taps.
+     - 20 um channels, 14 um edge strips, 6 um blocked pin gap, core near
+       248 by 236 um.
+     - floorplan check in CI; ``signoff --early`` tap rule
+   * - R1
+     - high
+     - A region in broadcast mode: host 4 caches line L without reporting it.
+       Host 0's ``WR_OWN`` to L misses with no sharer and completes in the
+       bank, since the mode was read only by the egress. Host 4 keeps a stale
+       copy.
+     - The 256 mode bits are kept in flops that every bank reads at S5; every
+       ``WR_OWN`` in a broadcast region takes a tracker and launches, hit or
+       miss.
+     - run ``broadcast`` (miss with no recorded sharer)
+   * - R2
+     - high
+     - Host A's ``WR_OWN`` completion waits in its queue; host B's ``WR_OWN``
+       to the same line snoops A, which acknowledges, and B writes. A then
+       takes its old completion and also writes.
+     - Host rule: a snoop for a line with the host's own request outstanding
+       makes that request's completion grant nothing; the host requests
+       again.
+     - protocol model; run ``hazards`` (delayed completion)
+   * - R3
+     - high
+     - Host 3 holds ``cpl_ready`` low. Its queue fills, a tracker completion
+       for host 3 waits in the shared path, and every bank's completion FIFO
+       blocks behind it.
+     - Per-port stall timer: after ``CPL_LIMIT`` ticks the port's completions
+       are discarded and counted, so the shared paths never wait for long.
+     - run ``stalls``
+   * - R4
+     - high
+     - A tracker times out with host 9's acknowledgment outstanding and is
+       reused through its four generations; host 9's late acknowledgment then
+       matches the new use and clears its bit for another line.
+     - A tracker that timed out with acknowledgments outstanding is withheld
+       until they arrive or software flushes the host.
+     - run ``timeouts`` (late acknowledgment after reuse)
+   * - R5
+     - medium
+     - With eight banks the XOR fold scaled by multiply and shift takes the
+       bank from address bits [25:23] and [41:39], so a buffer inside one
+       512 MB block uses one bank.
+     - The folded value's bit order is reversed before scaling, so address
+       bits 10 to 12 choose the bank.
+     - run ``hash`` (contiguous buffer)

@@ -1,0 +1,239 @@
+Mackenzie-BIR plan
+==================
+
+Mackenzie-BIR is one back-invalidate relay slice of the CXL memory-sharing
+switch. It keeps a sharer table for the lines of its address slice and, when
+a host asks to write a line that other hosts may cache, sends each of them an
+invalidation and answers the writer once all have acknowledged or the wait
+has timed out. The switch has four such slices, interleaved by address.
+
+We build the slice flat in ASAP7 at 1.05 GHz (952 ps) at the slow corner
+(SS, 0.63 V, 100 C) with 5% on-chip variation, hold also at the fast corner.
+There is one clock, ``clk``, and one synchronous reset, ``rst_n``. The block
+has 16 host ports, a 16-by-8 crossbar, eight sharer-table banks of four
+256x64 SRAM ways, eight trackers per bank, a multicast egress with a payload
+RAM, and an AHB-Lite ownership table: 34 macros in all. What the ports and
+registers do is given in the interface note; the unit boundaries and internal
+encodings are in the units note.
+
+Data flow
+---------
+
+A request enters at its port's ingress queue, where the bank hash is
+computed. The crossbar side of its edge carries it to the bank's side FIFO.
+The bank reads all four ways of the set, corrects them, compares the tags and
+decides. Most requests end there with one table update and a completion from
+the bank's completion FIFO. A write to a line with other sharers, a read of
+an owned line and an eviction take a tracker. Each bank offers its oldest
+tracker that waits to launch to the central egress, which picks one a cycle,
+reads the region's ownership entry, forms the final targets and sends one
+snoop message to each target's snoop queue. Acknowledgments enter at the
+ports and are broadcast to all banks. When a tracker's last acknowledgment
+arrives, or its count of ticks runs out, the central completion path reads
+the tracker's payload, sends the completion to the requester and returns the
+payload to the bank for its clear-busy write.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Work
+   * - S1 ingress
+     - at the port's pins
+     - two-entry request queue, bank hash and request check ahead of it,
+       registered ``req_ready``
+   * - S2 crossbar
+     - edge to bank
+     - per side and bank a round-robin over that side's eight ports, grant
+       from registered requests, 65-bit mux, wire into the bank's two-entry
+       side FIFO (credit based)
+   * - S3 access
+     - bank
+     - scheduler, SRAM address, write data and enables
+   * - S4 correct
+     - bank
+     - SRAM read data of four ways, SEC-DED correction, broadcast-mode lookup
+   * - S5 compare
+     - bank
+     - tag compare, busy check, forwarding of in-flight writes, way choice,
+       decision and new entry
+   * - S6 launch
+     - bank to centre
+     - tracker allocation, the bank's oldest candidate to the egress arbiter,
+       eight-to-one choice into the multicast register, ownership RAM address,
+       update back to S3
+   * - S7 fanout
+     - centre
+     - ownership data gives the final targets, snoop credits checked on them,
+       payload write, fanout register per edge
+   * - S8 output
+     - at the port's pins
+     - snoop queue with bypass into the output register; final targets and
+       timeout written back to the tracker
+
+A request taken at the end of cycle t shows ``snp_valid`` at its farthest
+sharer in cycle t+8. The bound has no spare cycle, so every stage is a single
+cycle without contention, the side FIFO and snoop queue are read or bypassed
+in the cycle that fills them, and the bank offers a tracker allocated in S6 to
+the egress in the same cycle.
+
+Scheduler order in S3: the decision stage's update, a clear-busy write, a
+replayed request, a new request (west and east alternately), a maintenance
+write. A lookup is issued only when a replay slot and a completion slot are
+free for it, counting the lookups already in S3 to S6.
+
+Hazards:
+
+- A set read while writes to it are in flight. S5 compares its set with every
+  table write issued after its own lookup (updates, clear-busy, eviction and
+  maintenance writes) and with older updates not yet written, and takes the
+  newest entry of each way. There is no stall.
+- A busy line. The request goes into the bank's four-entry replay buffer with
+  what it waits for (a tracker, any tracker, or a way of its set). The
+  condition is checked again when the entry is written, and the clear-busy
+  write itself wakes the entry. A new request to a line that already waits in
+  the buffer joins it, so that one port's requests to one line keep their
+  order.
+- No free tracker, or a set whose four ways are busy or poisoned. The request
+  waits in the replay buffer.
+- A full set. The victim is the lowest-numbered way among those with the
+  fewest sharers that are neither busy nor poisoned. A victim with sharers
+  stays in place, busy, while an eviction tracker invalidates them, and the
+  request waits. An eviction tracker sends no completion.
+
+Timeouts and trackers
+---------------------
+
+A tracker's tick counter is loaded at allocation from ``LAUNCH_LIMIT`` and
+reloaded at launch from the region's timeout, so a tracker that cannot launch
+still times out. A tracker that times out before launch passes the egress once
+without snoops, so that its payload is written. A tracker that times out with
+acknowledgments outstanding keeps its pending vector and is withheld from
+allocation until late acknowledgments or an ``ACK_FLUSH`` write clear it. The
+2-bit generation therefore never wraps onto a snoop that is still awaited.
+
+Broadcast mode
+--------------
+
+The ownership table lives in a single-port RAM that the egress reads once per
+multicast. A ``WR_OWN`` in a broadcast-mode region must take a tracker even on
+a miss with no recorded sharer, so the bank needs the region's mode at S5. The
+256 mode bits are therefore also kept in flops in the owner unit, and each
+bank looks up its S4 request's region there through a 256-to-1 multiplexer.
+Flops and RAM are written together when an ownership change commits.
+
+Completion path
+---------------
+
+Each port takes one completion a cycle. Completions come from the eight
+banks' completion FIFOs (requests without a tracker) and from the central
+tracker completion register. Per-port arbiters in the central band take the
+central completion first and the bank FIFO heads in round robin, and send one
+completion a cycle to the port's four-entry queue at the edge, against
+credits. A port whose host does not take completions for ``CPL_LIMIT`` ticks
+has its completions discarded and counted, so one stopped host cannot block
+the shared FIFOs and trackers.
+
+Bank hash
+---------
+
+The line address [45:10] is folded to 16 bits by XOR, its bit order is
+reversed, and the result is scaled by ``BANKS`` (multiply and shift). Without
+the reversal the bank would come from address bits [25:23] and [41:39] only,
+so a buffer inside one 512 MB block would use a single bank. With it,
+address bits 10 to 12 choose the bank at ``BANKS`` = 8, and a contiguous
+buffer moves to the next bank every 64 KB.
+
+Clocking and reset
+------------------
+
+Every register, clock gate and macro runs on ``clk``; the tree starts at the
+south pin. Clock gates are inferred by synthesis from register enables, with
+``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. ``tick`` and the
+AHB-Lite inputs are synchronous to ``clk`` and are registered on entry.
+
+``rst_n`` passes two register stages. Stage one forces every ready, valid and
+credit output low, one cycle before stage two resets the logic behind the
+ports, so no transfer is taken while that logic is in reset. The minimum reset
+of 4 cycles covers the two stages, one cycle of reset of every register, and
+one cycle of margin for the stage-one outputs. After reset the banks and the
+owner initialize their tables in 256 cycles.
+
+Scan
+----
+
+Full scan: every flop is swapped for a scan flop after the floorplan, and 16
+chains of about equal length are stitched by location after the first global
+placement, with their ports on the south edge. No chain ends on a
+synchronizer stage (the design has none). In shift mode the SRAM chip enables
+are held off by ``scan_en`` in the SRAM wrappers. Shift runs at 100 MHz.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north edge
+    +-----------------------------------------------------------+
+    |    | bank 0     | bank 1     | bank 2     | bank 3     |  |
+    |    | W0 ch  W2  | W0 ch  W2  | ...                     |  |
+    |    | W1 ch  W3  | W1 ch  W3  |                         |  |
+    | W  +----------------------------------------------------+ E|
+    | 00 | west xbar, | egress, payload RAM,   | east xbar,  |08|
+    | 07 | ack, cpl   | ownership RAM, owner   | ack, cpl    |15|
+    |    +----------------------------------------------------+  |
+    |    | bank 4     | bank 5   gap  bank 6   | bank 7     |  |
+    +-----------------------------------------------------------+
+    south edge: AHB-Lite, tick, clk, rst_n, scan (centre gap)
+
+- Banks 0 to 3 stand in a row along the north core edge and banks 4 to 7
+  along the south edge, flush with the edge. Each bank is two columns of two
+  ``fakeram_256x64`` (84 um tall). The left column is mirrored so that both
+  columns' pins face the bank's own logic channel between them, and the bank
+  logic continues into the central band.
+- The central band runs from the west edge to the east edge. It holds the two
+  crossbar sides near their edges, the egress, the payload and ownership RAMs
+  and the owner unit at the centre, and the acknowledgment and completion
+  buses.
+- Ports 00 to 07 are on the west edge and 08 to 15 on the east edge, north to
+  south in ascending order, each port's four channels together, on M4 and
+  M6. Strips along the west and east edges hold each port's ingress queue,
+  acknowledgment register and snoop and completion queues next to its pins.
+- The south row leaves a 6 um placement-blocked gap at the centre, through
+  which the south pins reach the central band.
+
+Main sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Macro area
+     - 23,081 um2
+     - 32 x 16.72 x 42 + 8.93 x 42 + 8.36 x 28
+   * - Planned core
+     - about 248 x 236 um
+     - (15,500 um2 of cells after scan + 23,081) / 0.66, aspect 1.05
+   * - Bank channel
+     - about 21 um
+     - (248 - 2 x 14 edge strips - 8 x 16.72 macro columns) / 4; at least 14 um
+       of rows inside the 2 um halos, so that the rows get taps
+   * - Longest wire per stage
+     - about 300 um
+     - corner port to the far bank (S2); centre to the farthest port (S7, S8)
+
+The figures of the first synthesis and placement replace these estimates in
+the runs table; the outline is fixed at RTL freeze.
+
+Power
+-----
+
+Power straps are on M8 and M9 only, with via stacks down to the M1 and M2
+rails and onto each macro's M4 power pins. The static IR-drop limit is 3% per
+rail, with 2 mW per sharer-table macro and 1 mW per other macro.
