@@ -1,0 +1,82 @@
+// Snoop output queue of one host port, five entries with the output register.
+module bir_snoop_queue (
+  input             clk,
+  input             rst,
+  input             rst_early,
+  input             fan_valid,
+  // Bits [63:54] of a snoop are constant, so only the rest is stored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input      [63:0] fan_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output reg        snp_valid,
+  output     [63:0] snp_data,
+  input             snp_ready,
+  output reg        snp_credit
+);
+
+  // FOUR-ENTRY BUFFER
+  reg [53:0] buffer [0:3];
+  reg [53:0] out_word;
+  reg [1:0]  read_pointer;
+  reg [1:0]  write_pointer;
+  reg [2:0]  count;
+
+  // snp_ready arrives late, so every next state is prepared for both
+  // outcomes and snp_ready only selects between them.
+  wire taken = snp_valid & snp_ready;
+  wire out_free = ~snp_valid | snp_ready;
+  wire buffer_empty = (count == 3'd0);
+
+  wire [2:0] count_held = count + {2'b0, fan_valid};
+  wire [2:0] count_freed = buffer_empty ? 3'd0 : count + {2'b0, fan_valid} - 3'd1;
+  wire [1:0] read_freed = read_pointer + {1'b0, ~buffer_empty};
+  wire [1:0] write_held = write_pointer + {1'b0, fan_valid};
+  wire [1:0] write_freed = write_pointer + {1'b0, fan_valid & ~buffer_empty};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      count <= 3'd0;
+    end else if (out_free) begin
+      read_pointer <= read_freed;
+      write_pointer <= write_freed;
+      count <= count_freed;
+    end else begin
+      write_pointer <= write_held;
+      count <= count_held;
+    end
+  end
+
+  // An incoming snoop is always written at the write pointer, even when it
+  // bypasses into the output register. The slot is free either way because
+  // the egress holds a credit for it.
+  always @(posedge clk) begin
+    if (fan_valid)
+      buffer[write_pointer] <= fan_data[53:0];
+  end
+
+  // OUTPUT REGISTER
+  always @(posedge clk) begin
+    if (rst_early | rst)
+      snp_valid <= 1'b0;
+    else if (out_free)
+      snp_valid <= ~buffer_empty | fan_valid;
+  end
+
+  always @(posedge clk) begin
+    if (out_free)
+      out_word <= buffer_empty ? fan_data[53:0] : buffer[read_pointer];
+  end
+
+  assign snp_data = {6'd0, 4'd1, out_word};
+
+  // CREDIT RETURN
+  always @(posedge clk) begin
+    if (rst)
+      snp_credit <= 1'b0;
+    else
+      snp_credit <= taken;
+  end
+
+endmodule

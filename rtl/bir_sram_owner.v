@@ -1,0 +1,25 @@
+// Wrapper of the ownership table RAM.
+module bir_sram_owner (
+  input         clk,
+  input         scan_en,
+  input         enable,
+  input         write,
+  input  [7:0]  address,
+  input  [33:0] write_data,
+  output [33:0] read_data
+);
+
+  // Held off in scan shift so that the macro sees no random accesses.
+  wire chip_enable = enable & ~scan_en;
+  wire write_enable = write & ~scan_en;
+
+  fakeram7_256x34 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
