@@ -1,0 +1,54 @@
+export DESIGN_NAME     = mackenzie_bir
+export DESIGN_NICKNAME = mackenzie_bir
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, so the flow only
+# copies it. The synthesis flags the slow corner.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export CORNER              = WC
+export ASAP7_USE_VT        = RVT LVT
+
+# LIBRARIES AND CORNERS
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The floorplan script turns these into the exact core before the rows are
+# made, counting every flop at the size of its scan twin.
+export CORE_UTILIZATION    = 66
+export CORE_WIDTH_OVER_HEIGHT = 1.05
+export CORE_MARGIN         = 2.16
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10

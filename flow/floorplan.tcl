@@ -1,0 +1,145 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# CORE SIZE
+# Every plain flop is counted at the area of its scan twin, since the scan
+# swap comes right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_WIDTH_OVER_HEIGHT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Width on 0.432 um (8 sites, 9 M4 tracks), height on 2.16 um (8 rows,
+# 45 M4 tracks), so that macros flush with an edge keep their pins on track.
+set width [expr {ceil(sqrt($core_area * $aspect) / 0.432) * 0.432}]
+set height [expr {ceil($width / $aspect / 2.16) * 2.16}]
+set margin $::env(CORE_MARGIN)
+set core_right [expr {$margin + $width}]
+set core_top [expr {$margin + $height}]
+
+set ::env(DIE_AREA) [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
+set ::env(CORE_AREA) [list $margin $margin $core_right $core_top]
+unset ::env(CORE_UTILIZATION)
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $width $height [expr {($cell_area + $macro_area) / ($width * $height)}]]
+
+# BANK ARRANGEMENT
+# Banks 0 to 3 stand along the north edge and 4 to 7 along the south edge,
+# each as two columns of two ways around a 20 um logic channel. The left
+# column is mirrored so that both columns face the channel. Neighbouring banks
+# stand one halo pair apart, and the centre of each row keeps a 10 um gap.
+set way_width 16.72
+set way_height 42.0
+set channel 20.0
+set halo 2.0
+set bank_gap [expr {2 * $halo}]
+set centre_gap 10.0
+set bank_width [expr {2 * $way_width + $channel}]
+set strip [expr {($width - 4 * $bank_width - 2 * $bank_gap - $centre_gap) / 2}]
+if {$strip - $halo < 14.0} {
+    error "edge strips of [format %.2f $strip] um leave rows under 14 um beside the banks"
+}
+
+proc grid {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+proc place_fixed {name x y orient} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set halo [expr {round(2.0 * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+for {set bank 0} {$bank < 8} {incr bank} {
+    set column [expr {$bank % 4}]
+    set x [expr {$margin + $strip + $column * ($bank_width + $bank_gap)}]
+    if {$column >= 2} {
+        set x [expr {$x - $bank_gap + $centre_gap}]
+    }
+    set left [grid $x 0.048]
+    set right [grid [expr {$x + $way_width + $channel}] 0.048]
+    if {$bank < 4} {
+        set upper [expr {$core_top - $way_height}]
+    } else {
+        set upper [expr {$margin + $way_height}]
+    }
+    set lower [expr {$upper - $way_height}]
+    set prefix "g_bank\[$bank\].u_bank.g_way"
+    place_fixed "$prefix\[0\].u_way.u_macro" $left $upper MY
+    place_fixed "$prefix\[1\].u_way.u_macro" $left $lower MY
+    place_fixed "$prefix\[2\].u_way.u_macro" $right $upper R0
+    place_fixed "$prefix\[3\].u_way.u_macro" $right $lower R0
+}
+
+# CENTRAL BAND
+# The ownership RAM sits west of the centre with its pins facing east, the
+# payload RAM east of it facing west, with the egress logic between them.
+set centre_x [expr {$margin + $width / 2}]
+set centre_y [expr {$margin + $height / 2}]
+place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 8.93 - 12}] 0.048] \
+    [grid [expr {$centre_y - 21}] 0.048] MY
+place_fixed u_payload.u_macro [grid [expr {$centre_x + 12}] 0.048] \
+    [grid [expr {$centre_y - 14}] 0.048] R0
+
+# KEEP-OUTS
+# The south pins reach the central band through the gap between banks 5 and
+# 6, so no cell may stand there. The north gap is blocked alike, because its
+# rows are too short to get taps.
+set gap_low [expr {round(($centre_x - $centre_gap / 2 + $halo) * $dbu)}]
+set gap_high [expr {round(($centre_x + $centre_gap / 2 - $halo) * $dbu)}]
+set row_depth [expr {round((2 * $way_height + $halo) * $dbu)}]
+set south [odb::dbBlockage_create $block $gap_low [expr {round($margin * $dbu)}] \
+    $gap_high [expr {round($margin * $dbu) + $row_depth}]]
+set north [odb::dbBlockage_create $block $gap_low [expr {round($core_top * $dbu) - $row_depth}] \
+    $gap_high [expr {round($core_top * $dbu)}]]
+
+# PORT STRIPS
+# Each port's ingress queue, acknowledgment register and snoop and
+# completion output queues stay in the edge strip beside its own pins, in
+# the slot of the core height that pins.tcl gives the port. Only their
+# registers carry the port's name, and the logic follows them.
+set slot [expr {$height / 8}]
+set strip_width [expr {$strip - $halo}]
+foreach inst [$block getInsts] {
+    if {![regexp {^g_port\\?\[(\d+)\\?\]\.} [$inst getName] -> number]} continue
+    set number [scan $number %d]
+    set name [format port%02d $number]
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+        set top [expr {$core_top - ($number % 8) * $slot}]
+        if {$number < 8} {
+            set left $margin
+        } else {
+            set left [expr {$core_right - $strip_width}]
+        }
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($top - $slot) * $dbu)}] \
+            [expr {round(($left + $strip_width) * $dbu)}] [expr {round($top * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+    }
+    $group addInst $inst
+}
