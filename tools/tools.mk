@@ -1,6 +1,7 @@
 # SYNTHESIS
 SYNTH_EXE ?= gatesyn
 SYNTH_RUN  = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl
+SYNTH_SUMMARY = grep -h 'FLOW-040'
 
 # PLACE AND ROUTE
 # The stock flow takes this program in place of openroad. Its databases are
