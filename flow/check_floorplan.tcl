@@ -65,9 +65,13 @@ result [expr {$utilization >= 0.64 && $utilization <= 0.80}] utilization \
     [format "%.3f of the core (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 
 # MACROS
-# Every way of a bank on its row edge, the left column mirrored, all fixed
-# inside the core with a 2 um halo and apart from each other.
-result [expr {[llength $macros] == 34}] macro_count "[llength $macros] macros"
+# Every way of a bank on its row edge (the first half of the banks north, the
+# rest south), the left column mirrored, all fixed inside the core with a
+# 2 um halo and apart from each other.
+set way_count [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] fakeram_256x64]]
+set per_row [expr {$way_count / 8}]
+result [expr {$way_count % 8 == 0 && [llength $macros] == $way_count + 2}] macro_count \
+    "[llength $macros] macros, $way_count of them sharer-table ways"
 set ways 0
 foreach inst $macros {
     set name [$inst getName]
@@ -83,7 +87,7 @@ foreach inst $macros {
     if {[regexp {^g_bank\\?\[(\d)\\?\]\.u_bank\.g_way\\?\[(\d)\\?\]} $name -> bank way]} {
         incr ways
         set orient [expr {$way < 2 ? "MY" : "R0"}]
-        if {$bank < 4} {
+        if {$bank < $per_row} {
             set flush [expr {($way % 2 == 0) ? [$box yMax] == [$core yMax] : [$box yMax] < [$core yMax]}]
         } else {
             set flush [expr {($way % 2 == 1) ? [$box yMin] == [$core yMin] : [$box yMin] > [$core yMin]}]
@@ -92,7 +96,7 @@ foreach inst $macros {
     }
     result $ok "macro $name" $detail
 }
-result [expr {$ways == 32}] bank_ways "$ways sharer-table ways found by name"
+result [expr {$ways == $way_count}] bank_ways "$ways sharer-table ways found by name"
 set overlaps 0
 foreach a $macros {
     foreach b $macros {
@@ -214,14 +218,22 @@ foreach inst [$block getInsts] {
         incr unlinked
         continue
     }
-    # The enable reaches the flops through repair's buffer tree.
+    # The enable reaches the flops through repair's tree of buffers and
+    # inverter pairs.
+    set inversions 0
+    set depth 0
     set driver [$net getFirstOutput]
-    while {$net ne $scan_enable && $driver ne "NULL" &&
-           [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    while {$net ne $scan_enable && $driver ne "NULL" && [incr depth] < 64} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
+            break
+        }
         set net [[[$driver getInst] findITerm A] getNet]
         set driver [$net getFirstOutput]
     }
-    if {$net ne $scan_enable} {
+    if {$net ne $scan_enable || $inversions % 2} {
         incr unlinked
     }
 }

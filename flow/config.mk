@@ -26,7 +26,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # The floorplan script turns these into the exact core before the rows are
 # made, counting every flop at the size of its scan twin.
 export CORE_UTILIZATION    = 66
-export CORE_WIDTH_OVER_HEIGHT = 1.05
+export CORE_WIDTH_OVER_HEIGHT = 1.0
 export CORE_MARGIN         = 2.16
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
@@ -46,7 +46,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/place.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/place_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # REPAIR

@@ -40,10 +40,13 @@ puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, u
     $cell_area $macro_area $width $height [expr {($cell_area + $macro_area) / ($width * $height)}]]
 
 # BANK ARRANGEMENT
-# Banks 0 to 3 stand along the north edge and 4 to 7 along the south edge,
-# each as two columns of two ways around a 20 um logic channel. The left
-# column is mirrored so that both columns face the channel. Neighbouring banks
-# stand one halo pair apart, and the centre of each row keeps a 10 um gap.
+# The first half of the banks stands along the north edge and the second
+# half along the south edge, each bank as two columns of two ways around a
+# 20 um logic channel. The left column is mirrored so that both columns face
+# the channel. Neighbouring banks stand one halo pair apart, and the centre
+# of each row keeps a 10 um gap.
+set banks [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] fakeram_256x64]] / 4}]
+set per_row [expr {$banks / 2}]
 set way_width 16.72
 set way_height 42.0
 set channel 20.0
@@ -51,7 +54,8 @@ set halo 2.0
 set bank_gap [expr {2 * $halo}]
 set centre_gap 10.0
 set bank_width [expr {2 * $way_width + $channel}]
-set strip [expr {($width - 4 * $bank_width - 2 * $bank_gap - $centre_gap) / 2}]
+set row_width [expr {$per_row * $bank_width + ($per_row - 2) * $bank_gap + $centre_gap}]
+set strip [expr {($width - $row_width) / 2}]
 if {$strip - $halo < 14.0} {
     error "edge strips of [format %.2f $strip] um leave rows under 14 um beside the banks"
 }
@@ -73,15 +77,15 @@ proc place_fixed {name x y orient} {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-for {set bank 0} {$bank < 8} {incr bank} {
-    set column [expr {$bank % 4}]
+for {set bank 0} {$bank < $banks} {incr bank} {
+    set column [expr {$bank % $per_row}]
     set x [expr {$margin + $strip + $column * ($bank_width + $bank_gap)}]
-    if {$column >= 2} {
+    if {$column >= $per_row / 2} {
         set x [expr {$x - $bank_gap + $centre_gap}]
     }
     set left [grid $x 0.048]
     set right [grid [expr {$x + $way_width + $channel}] 0.048]
-    if {$bank < 4} {
+    if {$bank < $per_row} {
         set upper [expr {$core_top - $way_height}]
     } else {
         set upper [expr {$margin + $way_height}]
@@ -95,18 +99,28 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # CENTRAL BAND
-# The ownership RAM sits west of the centre with its pins facing east, the
-# payload RAM east of it facing west, with the egress logic between them.
+# The ownership RAM sits west of the centre and the payload RAM east of it,
+# with the egress logic between them. Where the band between the bank rows
+# is too low for them standing (42 um and 28 um), both lie turned by 90
+# degrees with their pins facing down.
 set centre_x [expr {$margin + $width / 2}]
 set centre_y [expr {$margin + $height / 2}]
-place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 8.93 - 12}] 0.048] \
-    [grid [expr {$centre_y - 21}] 0.048] MY
-place_fixed u_payload.u_macro [grid [expr {$centre_x + 12}] 0.048] \
-    [grid [expr {$centre_y - 14}] 0.048] R0
+set band [expr {$height - 4 * $way_height - 2 * $halo}]
+if {$band >= $way_height + 2 * $halo + 14.0} {
+    place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 8.93 - 12}] 0.048] \
+        [grid [expr {$centre_y - 21}] 0.048] MY
+    place_fixed u_payload.u_macro [grid [expr {$centre_x + 12}] 0.048] \
+        [grid [expr {$centre_y - 14}] 0.048] R0
+} else {
+    place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 42 - 6}] 0.048] \
+        [grid [expr {$centre_y - 8.93 / 2}] 0.048] R90
+    place_fixed u_payload.u_macro [grid [expr {$centre_x + 6}] 0.048] \
+        [grid [expr {$centre_y - 8.36 / 2}] 0.048] R90
+}
 
 # KEEP-OUTS
-# The south pins reach the central band through the gap between banks 5 and
-# 6, so no cell may stand there. The north gap is blocked alike, because its
+# The south pins reach the central band through the gap at the centre of
+# the south row, so no cell may stand there. The north gap is blocked alike, because its
 # rows are too short to get taps.
 set gap_low [expr {round(($centre_x - $centre_gap / 2 + $halo) * $dbu)}]
 set gap_high [expr {round(($centre_x + $centre_gap / 2 - $halo) * $dbu)}]
@@ -120,25 +134,42 @@ set north [odb::dbBlockage_create $block $gap_low [expr {round($core_top * $dbu)
 # Each port's ingress queue, acknowledgment register and snoop and
 # completion output queues stay in the edge strip beside its own pins, in
 # the slot of the core height that pins.tcl gives the port. Only their
-# registers carry the port's name, and the logic follows them.
+# registers carry the port's name, and the logic follows them. A region is
+# as wide as its registers need at 40% density, so that other cells keep
+# the rest of the strip.
 set slot [expr {$height / 8}]
-set strip_width [expr {$strip - $halo}]
+array set port_area {}
+foreach inst [$block getInsts] {
+    if {![regexp {^g_port\\?\[(\d+)\\?\]\.} [$inst getName] -> number]} continue
+    set number [scan $number %d]
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {![info exists port_area($number)]} {
+        set port_area($number) 0.0
+    }
+    set port_area($number) [expr {$port_area($number) + $area}]
+}
 foreach inst [$block getInsts] {
     if {![regexp {^g_port\\?\[(\d+)\\?\]\.} [$inst getName] -> number]} continue
     set number [scan $number %d]
     set name [format port%02d $number]
     set group [$block findGroup $name]
     if {$group eq "NULL"} {
+        set region_width [expr {min($strip - $halo, max(4.0, $port_area($number) / ($slot * 0.4)))}]
+        set region_width [grid $region_width 0.054]
         set top [expr {$core_top - ($number % 8) * $slot}]
         if {$number < 8} {
             set left $margin
         } else {
-            set left [expr {$core_right - $strip_width}]
+            set left [expr {$core_right - $region_width}]
         }
         set region [odb::dbRegion_create $block $name]
         $region setRegionType INCLUSIVE
         odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($top - $slot) * $dbu)}] \
-            [expr {round(($left + $strip_width) * $dbu)}] [expr {round($top * $dbu)}]
+            [expr {round(($left + $region_width) * $dbu)}] [expr {round($top * $dbu)}]
         set group [odb::dbGroup_create $region $name]
     }
     $group addInst $inst

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl)
-PLACE_SCRIPTS     = $(addprefix $(PROJECT_DIR)/flow/,place.tcl place_repair.tcl)
+PLACE_SCRIPTS     = $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/tools/place_scan_enable.tcl
 
 .PHONY: synth floorplan place picture check-floorplan check-floorplan-bad
 .DELETE_ON_ERROR:
@@ -36,7 +36,7 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/sy
 	    SYNTH_THREADS=$(THREADS) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	mv $@.tmp $@
-	grep -h 'FLOW-040' $(@D)/synth.log
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # FLOORPLAN
 # The flow's own stages run unconditionally here; this file decides what

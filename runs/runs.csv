@@ -1,0 +1,7 @@
+run,stage,banks,cells,cell_area_um2,core_um2,utilization,wns_ps,tns_ps,hold_ps,overflow,drc,record
+synth_01,synthesis,8,163603,22560,,,-142,,,,,synth_01_first.rst
+synth_02,synthesis,8,135549,20491,,,-106,,,,,synth_01_first.rst
+place_01,placement,8,149532,23906,69179,0.679,-281.1,-39554.4,-6.3,,not routed,place_01_first.rst
+place_02,placement,8,145828,22715,68846,0.665,-151.5,-8021.8,-0.1,,not routed,place_02_eight_banks.rst
+place_03,placement,8,146171,23316,68846,0.674,-218.9,-58168.6,-5.2,16% of die over 100% (worst 197%),not routed,place_02_eight_banks.rst
+place_04,placement,4,87745,14587,39146,0.675,-8.1,-18.0,-5.9,3% of die over 100% (worst 123%),not routed,place_04_four_banks.rst
