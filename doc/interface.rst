@@ -397,8 +397,9 @@ and writes to them are ignored. Register accesses have no wait state.
    * - 0x028
      - ``POISON_CLEAR``
      - WO
-     - [7:0] set, [9:8] way, [12:10] bank: that way is written invalid. Held
-       with wait states while a previous clear for that bank is pending.
+     - [7:0] set, [9:8] way, [12:10] bank: that way is written invalid. The
+       write goes to a one-entry holding register; a further access to this
+       register gets wait states while a clear is still held.
      - 
    * - 0x800 + 8 r
      - ``OWNER[r].GROUP``
@@ -423,7 +424,7 @@ acknowledgments, writes the entry and releases the region. ``STATUS[1]`` is
 high meanwhile. Software must write ``GROUP`` before ``MODE`` for each change.
 Any access to the table window while a commit is pending, or before
 initialization is done, is held with wait states. Reads of the table window
-return the committed entry after one or more wait states.
+return the committed entry after two wait states.
 
 A request that reaches the table decision after the commit sees the new mode;
 one that reaches it before sees the old mode. The order between a change and
@@ -446,8 +447,7 @@ Reset and initialization
 ``rst_n`` is sampled at the rising edge of ``clk`` and must stay low for at
 least 4 cycles. The slice's internal reset follows ``rst_n`` through two
 register stages. From the first edge after ``rst_n`` is sampled low, every
-``ready``, ``valid`` and ``credit`` output and ``ahb_hreadyout`` for a table
-access is low, so no transfer is taken while the logic behind a port is in
+``ready``, ``valid`` and ``credit`` output and ``ahb_hreadyout`` is low, so no transfer is taken while the logic behind a port is in
 reset. A reset discards all requests, trackers, queued snoops and completions,
 registers and logs; the hosts must be reset with the slice.
 

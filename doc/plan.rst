@@ -10,9 +10,10 @@ has timed out. The switch has four such slices, interleaved by address.
 We build the slice flat in ASAP7 at 1.05 GHz (952 ps) at the slow corner
 (SS, 0.63 V, 100 C) with 5% on-chip variation, hold also at the fast corner.
 There is one clock, ``clk``, and one synchronous reset, ``rst_n``. The block
-has 16 host ports, a 16-by-8 crossbar, eight sharer-table banks of four
-256x64 SRAM ways, eight trackers per bank, a multicast egress with a payload
-RAM, and an AHB-Lite ownership table: 34 macros in all. What the ports and
+has 16 host ports, a crossbar from the ports to ``BANKS`` sharer-table banks
+of four 256x64 SRAM ways, eight trackers per bank, a multicast egress with a
+payload RAM, and an AHB-Lite ownership table. ``BANKS`` is 4, which gives 18
+macros (see Size). What the ports and
 registers do is given in the interface note; the unit boundaries and internal
 encodings are in the units note.
 
@@ -64,7 +65,7 @@ Pipeline
    * - S6 launch
      - bank to centre
      - tracker allocation, the bank's oldest candidate to the egress arbiter,
-       eight-to-one choice into the multicast register, ownership RAM address,
+       choice among the banks into the multicast register, ownership RAM address,
        update back to S3
    * - S7 fanout
      - centre
@@ -129,7 +130,7 @@ Flops and RAM are written together when an ownership change commits.
 Completion path
 ---------------
 
-Each port takes one completion a cycle. Completions come from the eight
+Each port takes one completion a cycle. Completions come from the
 banks' completion FIFOs (requests without a tracker) and from the central
 tracker completion register. Per-port arbiters in the central band take the
 central completion first and the bank FIFO heads in round robin, and send one
@@ -143,10 +144,10 @@ Bank hash
 
 The line address [45:10] is folded to 16 bits by XOR, its bit order is
 reversed, and the result is scaled by ``BANKS`` (multiply and shift). Without
-the reversal the bank would come from address bits [25:23] and [41:39] only,
-so a buffer inside one 512 MB block would use a single bank. With it,
-address bits 10 to 12 choose the bank at ``BANKS`` = 8, and a contiguous
-buffer moves to the next bank every 64 KB.
+the reversal the bank would come from the top bits of the fold only (address
+bits [25:23] and [41:39] at eight banks), so a buffer inside one 512 MB block
+would use a single bank. With it, address bits 10 and 11 choose the bank at
+``BANKS`` = 4, and a contiguous buffer moves to the next bank every 64 KB.
 
 Clocking and reset
 ------------------
@@ -172,39 +173,59 @@ placement, with their ports on the south edge. No chain ends on a
 synchronizer stage (the design has none). In shift mode the SRAM chip enables
 are held off by ``scan_en`` in the SRAM wrappers. Shift runs at 100 MHz.
 
+Size
+----
+
+The requirements plan about 80,000 cells at eight banks and accept four to
+eight banks once trial synthesis gives the area. The first synthesis of the
+full RTL at ``BANKS`` = 8 gave 163,603 cells without clock gating and 135,549
+with it (runs synth_01 and synth_02), against the 83,500 that the first
+estimate gave. A bank came to about 11,500 cells instead of 6,500, mostly in
+its trackers, which must hold their 60-bit payload until launch, in the
+acknowledgment match of 16 ports against 8 trackers, and in the four
+decoders. At ``BANKS`` = 4 synthesis gives 77,037 cells, the count nearest
+80,000 in the accepted range, so ``BANKS`` is 4. The planned size is
+therefore 77,000 cells and 18 macros (16 sharer-table ways, the ownership
+table and the payload RAM), with 11,845 um2 of macros. Four banks give 4,096
+table entries per slice and four table accesses per cycle; the latency bound
+and the per-bank throughput figures are unchanged.
+
 Floorplan
 ---------
 
 .. code-block:: text
 
     north edge
-    +-----------------------------------------------------------+
-    |    | bank 0     | bank 1     | bank 2     | bank 3     |  |
-    |    | W0 ch  W2  | W0 ch  W2  | ...                     |  |
-    |    | W1 ch  W3  | W1 ch  W3  |                         |  |
-    | W  +----------------------------------------------------+ E|
-    | 00 | west xbar, | egress, payload RAM,   | east xbar,  |08|
-    | 07 | ack, cpl   | ownership RAM, owner   | ack, cpl    |15|
-    |    +----------------------------------------------------+  |
-    |    | bank 4     | bank 5   gap  bank 6   | bank 7     |  |
-    +-----------------------------------------------------------+
+    +--------------------------------------------------------+
+    |        | bank 0      |gap|  bank 1     |               |
+    |  W     | W0 ch  W2   |   | W0 ch  W2   |        E      |
+    |  ports | W1 ch  W3   |   | W1 ch  W3   |        ports  |
+    |  00    +-------------------------------+        08     |
+    |  to    | west xbar   ownership  payload| east   to     |
+    |  07    | ack, cpl    RAM        RAM    | xbar   15     |
+    |        +-------------------------------+               |
+    |        | bank 2      |gap|  bank 3     |               |
+    +--------------------------------------------------------+
     south edge: AHB-Lite, tick, clk, rst_n, scan (centre gap)
 
-- Banks 0 to 3 stand in a row along the north core edge and banks 4 to 7
-  along the south edge, flush with the edge. Each bank is two columns of two
+- Banks 0 and 1 stand along the north core edge and banks 2 and 3 along the
+  south edge, flush with the edge. Each bank is two columns of two
   ``fakeram_256x64`` (84 um tall). The left column is mirrored so that both
-  columns' pins face the bank's own logic channel between them, and the bank
-  logic continues into the central band.
-- The central band runs from the west edge to the east edge. It holds the two
-  crossbar sides near their edges, the egress, the payload and ownership RAMs
-  and the owner unit at the centre, and the acknowledgment and completion
-  buses.
+  columns' pins face the bank's own 20 um logic channel between them, and the
+  bank logic continues into the central band.
+- Each row keeps a 10 um gap at its centre; 6 um of it is blocked for
+  placement, so that the south pins reach the central band.
+- The central band holds the two crossbar sides, the egress, the completion
+  path, the owner unit and both central RAMs. With two rows of 84 um the band
+  is about 23 um high, so the ownership and payload RAMs lie turned by 90
+  degrees, pins down.
 - Ports 00 to 07 are on the west edge and 08 to 15 on the east edge, north to
   south in ascending order, each port's four channels together, on M4 and
-  M6. Strips along the west and east edges hold each port's ingress queue,
-  acknowledgment register and snoop and completion queues next to its pins.
-- The south row leaves a 6 um placement-blocked gap at the centre, through
-  which the south pins reach the central band.
+  M6. Each port's ingress queue, acknowledgment register and snoop and
+  completion queues are kept in a region of the edge strip beside its pins,
+  sized to its registers at 40% density.
+- Signals route on M2 to M7 (M1 is the cells' pin layer) and power on M8 and
+  M9.
 
 Main sizes:
 
@@ -215,21 +236,27 @@ Main sizes:
      - Figure
      - Derivation
    * - Macro area
-     - 23,081 um2
-     - 32 x 16.72 x 42 + 8.93 x 42 + 8.36 x 28
-   * - Planned core
-     - about 248 x 236 um
-     - (15,500 um2 of cells after scan + 23,081) / 0.66, aspect 1.05
-   * - Bank channel
-     - about 21 um
-     - (248 - 2 x 14 edge strips - 8 x 16.72 macro columns) / 4; at least 14 um
-       of rows inside the 2 um halos, so that the rows get taps
+     - 11,845 um2
+     - 16 x 16.72 x 42 + 8.93 x 42 + 8.36 x 28
+   * - Cell area at the floorplan
+     - 13,728 um2
+     - synthesized cells, every flop counted as its scan twin
+   * - Core
+     - 196.99 x 198.72 um
+     - (13,728 + 11,845) / 0.66 = 38,747 um2, aspect 1.0, on the site and row
+       grid
+   * - Bank width
+     - 53.44 um
+     - 2 x 16.72 + 20 um channel; rows in the channel are 16 um wide inside
+       the 2 um halos
+   * - Edge strips
+     - about 40 um
+     - (196.99 - 2 x 53.44 - 4 um between banks - 10 um gap) / 2
    * - Longest wire per stage
-     - about 300 um
+     - about 200 um
      - corner port to the far bank (S2); centre to the farthest port (S7, S8)
 
-The figures of the first synthesis and placement replace these estimates in
-the runs table; the outline is fixed at RTL freeze.
+The figures come from run place_04; the outline is fixed at RTL freeze.
 
 Power
 -----

@@ -3,8 +3,9 @@ Mackenzie-BIR units
 
 These notes fix the module boundaries and the signals between units. The
 behaviour at the ports is in the interface note; this is how it is built.
-Names are those of the RTL. Widths use ``BANKS`` = 8, so a bank number is 3
-bits and a tracker number {bank, entry} is 6 bits.
+Names are those of the RTL. A bank number is 3 bits wide for any ``BANKS``
+from 4 to 8 (the top's default is 4), so a tracker number {bank, entry} is 6
+bits.
 
 Hierarchy
 ---------
