@@ -159,3 +159,14 @@ step that covers it.
      - The folded value's bit order is reversed before scaling, so address
        bits 10 to 12 choose the bank.
      - run ``hash`` (contiguous buffer)
+   * - R6
+     - medium
+     - Every port sends requests to random banks. The crossbar sees only the
+       head of each port's two-entry queue, so a bank idles while the ports'
+       heads wait for other banks: the least used bank made 0.89 table
+       accesses per cycle in a trial workload, against 0.98 required.
+     - Open. Candidates are per-bank request queues at the ingress or a
+       crossbar that sees more than one entry per port. The interface note
+       states the limit.
+     - run ``workload`` measures the bank with each port kept to one bank,
+       so it does not show this case; listed as open

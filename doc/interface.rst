@@ -507,5 +507,10 @@ Latency and throughput
 
 Without contention, a request taken at the end of cycle t shows
 ``snp_valid`` at its farthest sharer's port in cycle t+8. Each bank makes one
-table access, lookup or update, per cycle, and the egress launches one new
-multicast per cycle.
+table access, lookup or update, per cycle while requests for it reach it, and
+the egress launches one new multicast per cycle.
+
+Note that a port's request queue is in order. A port whose oldest request
+waits for a busy bank holds back its requests to other banks. When every port
+spreads its requests over all banks at random, the least used bank was seen
+to reach about 0.89 accesses per cycle.

@@ -156,12 +156,14 @@ combinational.
      - in
      - 16, 16x8
      - registered acknowledgments of all ports, ``{gen, tracker}`` each;
-       only those with ``tracker[5:3] == BANK_ID`` concern the bank
+       only those with ``tracker[5:3] == BANK_ID`` concern the bank. The bank
+       registers them at its edge before matching, so the wire from the
+       ports is a stage of its own.
    * - ``ack_stray``
      - out
      - 16
-     - pulse a cycle later: that port's acknowledgment addressed this bank and
-       matched no awaited bit
+     - pulse two cycles later: that port's acknowledgment addressed this bank
+       and matched no awaited bit
    * - ``ack_flush``
      - in
      - 16
@@ -171,29 +173,29 @@ combinational.
      - 1, 16
      - timeout tick (registered copy) and the global launch limit
    * - ``cand_valid``
-     - out, combinational
+     - out
      - 1
-     - a tracker waits to launch; driven in S6 by a newly allocated tracker
-       when no older one waits
+     - a tracker waits to launch; in S6 this is a tracker allocated from
+       S5's decision when no older one waits
    * - ``cand_entry``, ``cand_gen``
-     - out, combinational
+     - out
      - 3, 2
      -
    * - ``cand_targets``
-     - out, combinational
+     - out
      - 16
      - recorded hosts to snoop (requester excluded)
    * - ``cand_group``
-     - out, combinational
+     - out
      - 1
      - add the region's snoop group less the requester (broadcast mode or a
        poisoned set)
    * - ``cand_timeout``
-     - out, combinational
+     - out
      - 1
      - timed out before launch: pass once without snoops
    * - ``cand_kind``, ``cand_addr``, ``cand_requester``, ``cand_tag``
-     - out, combinational
+     - out
      - 2, 46, 4, 10
      - payload fields; region is ``cand_addr[45:38]``
    * - ``cand_grant``
@@ -270,7 +272,8 @@ combinational.
 The bank keeps the hierarchy and register names below so that paths can be
 reported per bank: ``west_fifo_*`` and ``east_fifo_*`` for the side FIFOs
 (crossbar to bank), ``cand_*_q`` for the candidate registers (bank to
-egress).
+egress). Every ``cand_*`` output comes straight from its register: the
+trackers choose a cycle ahead which one will be offered.
 
 Egress interface
 ----------------
