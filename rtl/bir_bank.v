@@ -201,17 +201,28 @@ module bir_bank #(
   reg         update_same_set_q;           // the update's set is that of the request now in S5
   reg         clear_same_set_q;            // the same for the clear-busy head
 
-  reg         cand_new_q;
+  reg         alloc_new_q;
+  reg  [2:0]  alloc_entry_q;
+  reg  [1:0]  alloc_gen_q;
+  reg  [15:0] alloc_targets_q;
+  reg         alloc_group_q;
+  reg  [1:0]  alloc_kind_q;
+  reg  [45:0] alloc_addr_q;
+  reg  [3:0]  alloc_requester_q;
+  reg  [9:0]  alloc_tag_q;
+  reg  [1:0]  alloc_way_q;
+  reg         alloc_owned_q;
+
+  reg         cand_valid_q;
   reg  [2:0]  cand_entry_q;
   reg  [1:0]  cand_gen_q;
   reg  [15:0] cand_targets_q;
   reg         cand_group_q;
+  reg         cand_timeout_q;
   reg  [1:0]  cand_kind_q;
   reg  [45:0] cand_addr_q;
   reg  [3:0]  cand_requester_q;
   reg  [9:0]  cand_tag_q;
-  reg  [1:0]  cand_way_q;
-  reg         cand_owned_q;
 
   reg         cpl_push_q;
   reg  [3:0]  cpl_port_q;
@@ -398,7 +409,7 @@ module bir_bank #(
   end
 
   // S5 COMPARE
-  wire [7:0]  cand_pending = cand_new_q ? (8'd1 << cand_entry_q) : 8'd0;
+  wire [7:0]  cand_pending = alloc_new_q ? (8'd1 << alloc_entry_q) : 8'd0;
   wire [7:0]  tracker_available = tracker_free & ~cand_pending;
 
   wire        decide_update;
@@ -471,12 +482,12 @@ module bir_bank #(
   always @(posedge clk) begin
     if (rst) begin
       update_valid_q <= 1'b0;
-      cand_new_q <= 1'b0;
+      alloc_new_q <= 1'b0;
       cpl_push_q <= 1'b0;
       ecc_event <= 1'b0;
     end else begin
       update_valid_q <= decide_update;
-      cand_new_q <= decide_alloc;
+      alloc_new_q <= decide_alloc;
       cpl_push_q <= decide_complete;
       ecc_event <= decide_fix;
     end
@@ -489,16 +500,16 @@ module bir_bank #(
     update_count_q <= decide_update_count;
     update_same_set_q <= s4_request_q[9:2] == s5_request_q[9:2];
     clear_same_set_q <= clear_write_set_next == s4_request_q[9:2];
-    cand_entry_q <= decide_alloc_entry;
-    cand_gen_q <= decide_alloc_gen;
-    cand_targets_q <= decide_alloc_targets;
-    cand_group_q <= decide_alloc_group;
-    cand_kind_q <= decide_alloc_kind;
-    cand_addr_q <= decide_alloc_address;
-    cand_requester_q <= s5_request_q[53:50];
-    cand_tag_q <= s5_request_q[63:54];
-    cand_way_q <= decide_alloc_way;
-    cand_owned_q <= decide_alloc_owned;
+    alloc_entry_q <= decide_alloc_entry;
+    alloc_gen_q <= decide_alloc_gen;
+    alloc_targets_q <= decide_alloc_targets;
+    alloc_group_q <= decide_alloc_group;
+    alloc_kind_q <= decide_alloc_kind;
+    alloc_addr_q <= decide_alloc_address;
+    alloc_requester_q <= s5_request_q[53:50];
+    alloc_tag_q <= s5_request_q[63:54];
+    alloc_way_q <= decide_alloc_way;
+    alloc_owned_q <= decide_alloc_owned;
     cpl_port_q <= s5_request_q[53:50];
     cpl_data_q <= {decide_status, s5_request_q[63:54]};
   end
@@ -547,7 +558,8 @@ module bir_bank #(
   );
 
   // S6 LAUNCH
-  // A tracker allocated in S5 is offered straight from its S6 registers when no older one waits.
+  // The candidate leaves the bank from its own registers. They take the oldest tracker that will wait to
+  // launch in the next cycle, else the tracker that S5 allocates now, so a new tracker is offered in S6.
   wire        wait_valid;
   wire [2:0]  wait_entry;
   wire [1:0]  wait_gen;
@@ -559,16 +571,58 @@ module bir_bank #(
   wire [3:0]  wait_requester;
   wire [9:0]  wait_tag;
 
-  assign cand_valid = wait_valid | cand_new_q;
-  assign cand_entry = wait_valid ? wait_entry : cand_entry_q;
-  assign cand_gen = wait_valid ? wait_gen : cand_gen_q;
-  assign cand_targets = wait_valid ? wait_targets : cand_targets_q;
-  assign cand_group = wait_valid ? wait_group : cand_group_q;
-  assign cand_timeout = wait_valid & wait_timeout;
-  assign cand_kind = wait_valid ? wait_kind : cand_kind_q;
-  assign cand_addr = wait_valid ? wait_address : cand_addr_q;
-  assign cand_requester = wait_valid ? wait_requester : cand_requester_q;
-  assign cand_tag = wait_valid ? wait_tag : cand_tag_q;
+  always @(posedge clk) begin
+    if (rst) begin
+      cand_valid_q <= 1'b0;
+      cand_timeout_q <= 1'b0;
+    end else begin
+      cand_valid_q <= wait_valid | decide_alloc;
+      cand_timeout_q <= wait_valid & wait_timeout;
+    end
+  end
+
+  always @(posedge clk) begin
+    cand_entry_q <= wait_valid ? wait_entry : decide_alloc_entry;
+    cand_gen_q <= wait_valid ? wait_gen : decide_alloc_gen;
+    cand_targets_q <= wait_valid ? wait_targets : decide_alloc_targets;
+    cand_group_q <= wait_valid ? wait_group : decide_alloc_group;
+    cand_kind_q <= wait_valid ? wait_kind : decide_alloc_kind;
+    cand_addr_q <= wait_valid ? wait_address : decide_alloc_address;
+    cand_requester_q <= wait_valid ? wait_requester : s5_request_q[53:50];
+    cand_tag_q <= wait_valid ? wait_tag : s5_request_q[63:54];
+  end
+
+  assign cand_valid = cand_valid_q;
+  assign cand_entry = cand_entry_q;
+  assign cand_gen = cand_gen_q;
+  assign cand_targets = cand_targets_q;
+  assign cand_group = cand_group_q;
+  assign cand_timeout = cand_timeout_q;
+  assign cand_kind = cand_kind_q;
+  assign cand_addr = cand_addr_q;
+  assign cand_requester = cand_requester_q;
+  assign cand_tag = cand_tag_q;
+
+  // ACKNOWLEDGMENT INPUT
+  // Acknowledgments and flushes are registered here before any matching, because they come from the port
+  // registers at both edges of the block.
+  reg  [15:0]  ack_valid_q;
+  reg  [127:0] ack_data_q;
+  reg  [15:0]  ack_flush_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ack_valid_q <= 16'd0;
+      ack_flush_q <= 16'd0;
+    end else begin
+      ack_valid_q <= ack_valid;
+      ack_flush_q <= ack_flush;
+    end
+  end
+
+  always @(posedge clk) begin
+    ack_data_q <= ack_data;
+  end
 
   // TRACKERS
   bir_bank_trackers #(
@@ -578,17 +632,17 @@ module bir_bank #(
     .rst             (rst),
     .tick            (tick),
     .launch_limit    (launch_limit),
-    .alloc_valid     (cand_new_q),
-    .alloc_entry     (cand_entry_q),
-    .alloc_gen       (cand_gen_q),
-    .alloc_targets   (cand_targets_q),
-    .alloc_group     (cand_group_q),
-    .alloc_kind      (cand_kind_q),
-    .alloc_address   (cand_addr_q),
-    .alloc_requester (cand_requester_q),
-    .alloc_tag       (cand_tag_q),
-    .alloc_way       (cand_way_q),
-    .alloc_owned     (cand_owned_q),
+    .alloc_valid     (alloc_new_q),
+    .alloc_entry     (alloc_entry_q),
+    .alloc_gen       (alloc_gen_q),
+    .alloc_targets   (alloc_targets_q),
+    .alloc_group     (alloc_group_q),
+    .alloc_kind      (alloc_kind_q),
+    .alloc_address   (alloc_addr_q),
+    .alloc_requester (alloc_requester_q),
+    .alloc_tag       (alloc_tag_q),
+    .alloc_way       (alloc_way_q),
+    .alloc_owned     (alloc_owned_q),
     .free            (tracker_free),
     .generation      (tracker_generation),
     .wait_valid      (wait_valid),
@@ -610,9 +664,9 @@ module bir_bank #(
     .launch_done     (launch_done),
     .launch_targets  (launch_targets),
     .launch_timeout  (launch_timeout),
-    .ack_valid       (ack_valid),
-    .ack_data        (ack_data),
-    .ack_flush       (ack_flush),
+    .ack_valid       (ack_valid_q),
+    .ack_data        (ack_data_q),
+    .ack_flush       (ack_flush_q),
     .ack_stray       (ack_stray),
     .done_valid      (done_valid),
     .done_entry      (done_entry),

@@ -22,7 +22,7 @@ module bir_bank_trackers #(
   output wire [7:0]   free,
   output wire [15:0]  generation,          // two bits per tracker
 
-  // oldest tracker waiting to launch
+  // oldest tracker that waits to launch in the next cycle
   output wire         wait_valid,
   output reg  [2:0]   wait_entry,
   output wire [1:0]   wait_gen,
@@ -205,14 +205,13 @@ module bir_bank_trackers #(
   endgenerate
 
   // LAUNCH ORDER
-  // The oldest waiting tracker is chosen a cycle ahead from the next state, so that the candidate leaves
-  // the bank through one level of selects.
+  // The oldest waiting tracker is chosen from the next state, so that the bank can register the candidate.
   wire [7:0] waiting;
   wire [7:0] waiting_next;
   wire [7:0] grant_hit;
   wire [7:0] launch_hit;
+  wire [7:0] alloc_hit;
   wire [7:0] oldest_next;
-  reg  [7:0] select_q;
   reg  [27:0] age_next;
   wire [63:0] older_next;
 
@@ -221,7 +220,8 @@ module bir_bank_trackers #(
       assign waiting[entry] = state_q[entry] == WAIT;
       assign grant_hit[entry] = cand_grant & offer_valid_q & (offer_entry_q == entry) & waiting[entry];
       assign launch_hit[entry] = launch_valid & (launch_entry == entry) & (state_q[entry] == EGRESS);
-      assign waiting_next[entry] = (waiting[entry] & ~grant_hit[entry]) | (launch_hit[entry] & ~launch_done) | ((state_q[entry] == FREE) & alloc_valid & (alloc_entry == entry));
+      assign alloc_hit[entry] = (state_q[entry] == FREE) & alloc_valid & (alloc_entry == entry);
+      assign waiting_next[entry] = (waiting[entry] & ~grant_hit[entry]) | (launch_hit[entry] & ~launch_done) | alloc_hit[entry];
     end
     for (row = 0; row < 8; row = row + 1) begin : g_row_next
       for (column = 0; column < 8; column = column + 1) begin : g_column_next
@@ -243,23 +243,12 @@ module bir_bank_trackers #(
     end
   endgenerate
 
-  reg select_valid_q;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      select_q <= 8'd0;
-      select_valid_q <= 1'b0;
-    end else begin
-      select_q <= oldest_next;
-      select_valid_q <= waiting_next != 8'd0;
-    end
-  end
-
   always @* begin
-    wait_entry = {select_q[7] | select_q[6] | select_q[5] | select_q[4], select_q[7] | select_q[6] | select_q[3] | select_q[2], select_q[7] | select_q[5] | select_q[3] | select_q[1]};
+    wait_entry = {oldest_next[7] | oldest_next[6] | oldest_next[5] | oldest_next[4], oldest_next[7] | oldest_next[6] | oldest_next[3] | oldest_next[2], oldest_next[7] | oldest_next[5] | oldest_next[3] | oldest_next[1]};
   end
 
-  // One-hot selects of the waiting tracker's fields.
+  // One-hot selects of the fields that the chosen tracker will hold. A tracker that has not launched
+  // awaits no acknowledgment, so only a flush changes its targets.
   reg [1:0]  select_gen;
   reg [15:0] select_targets;
   reg        select_group;
@@ -268,30 +257,52 @@ module bir_bank_trackers #(
   reg [45:0] select_address;
   reg [3:0]  select_requester;
   reg [9:0]  select_tag;
+  reg [1:0]  kept_gen;
+  reg [15:0] kept_targets;
+  reg        kept_group;
+  reg        kept_timeout;
+  reg [1:0]  kept_kind;
+  reg [45:0] kept_address;
+  reg [3:0]  kept_requester;
+  reg [9:0]  kept_tag;
   integer    pick;
 
   always @* begin
-    select_gen = 2'd0;
-    select_targets = 16'd0;
-    select_group = 1'b0;
-    select_timeout = 1'b0;
-    select_kind = 2'd0;
-    select_address = 46'd0;
-    select_requester = 4'd0;
-    select_tag = 10'd0;
+    kept_gen = 2'd0;
+    kept_targets = 16'd0;
+    kept_group = 1'b0;
+    kept_timeout = 1'b0;
+    kept_kind = 2'd0;
+    kept_address = 46'd0;
+    kept_requester = 4'd0;
+    kept_tag = 10'd0;
     for (pick = 0; pick < 8; pick = pick + 1) begin
-      select_gen = select_gen | ({2{select_q[pick]}} & gen_q[pick]);
-      select_targets = select_targets | ({16{select_q[pick]}} & pending_q[pick]);
-      select_group = select_group | (select_q[pick] & group_q[pick]);
-      select_timeout = select_timeout | (select_q[pick] & timed_q[pick]);
-      select_kind = select_kind | ({2{select_q[pick]}} & kind_q[pick]);
-      select_address = select_address | ({46{select_q[pick]}} & address_q[pick]);
-      select_requester = select_requester | ({4{select_q[pick]}} & requester_q[pick]);
-      select_tag = select_tag | ({10{select_q[pick]}} & tag_q[pick]);
+      kept_gen = kept_gen | ({2{oldest_next[pick]}} & gen_q[pick]);
+      kept_targets = kept_targets | ({16{oldest_next[pick]}} & pending_q[pick]);
+      kept_group = kept_group | (oldest_next[pick] & group_q[pick]);
+      kept_timeout = kept_timeout | (oldest_next[pick] & (timed_q[pick] | expire[pick]));
+      kept_kind = kept_kind | ({2{oldest_next[pick]}} & kind_q[pick]);
+      kept_address = kept_address | ({46{oldest_next[pick]}} & address_q[pick]);
+      kept_requester = kept_requester | ({4{oldest_next[pick]}} & requester_q[pick]);
+      kept_tag = kept_tag | ({10{oldest_next[pick]}} & tag_q[pick]);
     end
   end
 
-  assign wait_valid = select_valid_q;
+  // A tracker allocated in this cycle takes its fields from the allocation instead.
+  wire chosen_new = (oldest_next & alloc_hit) != 8'd0;
+
+  always @* begin
+    select_gen = chosen_new ? alloc_gen : kept_gen;
+    select_targets = chosen_new ? alloc_targets : (kept_targets & ~ack_flush);
+    select_group = chosen_new ? alloc_group : kept_group;
+    select_timeout = ~chosen_new & kept_timeout;
+    select_kind = chosen_new ? alloc_kind : kept_kind;
+    select_address = chosen_new ? alloc_address : kept_address;
+    select_requester = chosen_new ? alloc_requester : kept_requester;
+    select_tag = chosen_new ? alloc_tag : kept_tag;
+  end
+
+  assign wait_valid = waiting_next != 8'd0;
   assign wait_gen = select_gen;
   assign wait_targets = select_targets;
   assign wait_group = select_group;
