@@ -170,3 +170,34 @@ step that covers it.
        states the limit.
      - run ``workload`` measures the bank with each port kept to one bank,
        so it does not show this case; listed as open
+   * - M1
+     - high
+     - Protocol model: host A holds L, sends ``WR_OWN`` L, drops its copy and
+       sends ``EVICT`` L. The slice applies both in order and L leaves the
+       table; A then takes its grant and writes while B's ``WR_OWN`` snoops
+       nobody.
+     - Host rule: an ``EVICT`` sent while the host's own request for the line
+       is outstanding makes that completion grant nothing.
+     - protocol model
+   * - M2
+     - medium
+     - Protocol model: all four ways of a set poisoned. Requests to the set
+       wait for a way that never frees, fill the replay buffer and stop the
+       bank, including the evictions that software needs before a clear.
+     - A request whose set has four poisoned ways and no busy way completes
+       ``NOT_TRACKED`` at once.
+     - protocol model; listed in the test plan for run ``errors``
+   * - M3
+     - medium
+     - Protocol model: A reads L, L's way is poisoned and cleared, and B's
+       ``WR_OWN`` L misses and snoops nobody while A keeps its copy.
+     - Software rule: clear a poisoned way only after the region's group has
+       dropped that set's lines.
+     - protocol model
+   * - M4
+     - low
+     - Protocol model: in broadcast mode A acknowledges B's group snoop and
+       takes a new unreported copy before B writes.
+     - Stated as a limit: the slice invalidates the copies that exist when
+       the snoops launch; later unreported copies are ordered by software.
+     - protocol model (checks the stated property)

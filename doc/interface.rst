@@ -259,7 +259,8 @@ hosts acknowledge, the way is freed and the request proceeds. If the eviction
 times out, the victim stays with its unacknowledged hosts as sharers, the
 timeout is logged, and the waiting request completes ``NOT_TRACKED`` without
 trying another eviction. A request whose set has four busy or poisoned ways
-waits until one is free.
+waits while one of them is busy. When all four are poisoned no way can be
+freed, and the request completes ``NOT_TRACKED`` at once.
 
 Channel rules
 -------------
@@ -305,10 +306,17 @@ What a host must do
   cache or write the line on it, and may request again. The snoop and the
   completion travel on different channels, and a later writer's snoop can
   overtake an earlier grant.
+- Treat the completion of its own ``RD_SHARED`` or ``WR_OWN`` as
+  ``NOT_TRACKED`` if it sent an ``EVICT`` for that line while the request
+  was outstanding. The slice applies both in order, so the line may have
+  left the table before the grant arrives.
 - Drop its copy when snooped, and never cache a line without a completion
   that allows it.
 - In a region in broadcast mode the host may cache lines without sending
-  ``RD_SHARED``; it must still acknowledge snoops.
+  ``RD_SHARED``; it must still acknowledge snoops. Such a copy is
+  invalidated only if it exists when the writer's snoops are launched. A
+  copy taken after its host has acknowledged is ordered by software, since
+  the slice cannot see it.
 - Keep ``pNN_cpl_ready`` high.
 
 Timeouts
@@ -438,7 +446,9 @@ Every table entry carries SEC-DED check bits. A single-bit error is corrected
 in the read path, counted and logged, and the corrected entry is written
 back. An uncorrectable error is counted and logged, and the way is written as
 poisoned: it is never allocated again until software writes ``POISON_CLEAR``
-for it. While a set holds a poisoned way, every ``WR_OWN`` to a line of that
+for it. The hosts that shared the lost line are unknown, so software must
+write ``POISON_CLEAR`` only after every host of the region's snoop group has
+dropped that set's lines and has no grant for them outstanding. While a set holds a poisoned way, every ``WR_OWN`` to a line of that
 set snoops the region's whole snoop group less the requester, hit or miss.
 
 Reset and initialization

@@ -308,6 +308,11 @@ module bir_bank_compare (
           replay_valid = 1'b1;
           replay_wait = WAIT_ANY;
         end
+      end else if (!empty_any && !victim_any && (way_valid & way_busy) == 4'd0) begin
+        // Every way is poisoned, so no wakeup will come; waiting here would
+        // fill the replay buffer and stop the bank.
+        complete_valid = 1'b1;
+        complete_status = STATUS_NOT_TRACKED;
       end else if (!empty_any && !victim_any) begin
         replay_valid = 1'b1;
         replay_wait = WAIT_SET;
