@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs each CI step in order and prints one line per step and a tally.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+passed=0
+failed=0
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -25 "$log_dir/$name.log"
+    fi
+}
+
+# FUNCTION
+step function make THREADS="$THREADS" function
+
+# FLOW
+step synth make THREADS="$THREADS" synth
+step floorplan make THREADS="$THREADS" floorplan
+step place make THREADS="$THREADS" place
+step picture make THREADS="$THREADS" picture
+
+# CHECKS ON THE PLACED DESIGN
+step early make THREADS="$THREADS" early
+step check-floorplan make THREADS="$THREADS" check-floorplan
+step check-floorplan-bad make THREADS="$THREADS" check-floorplan-bad
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
