@@ -11,3 +11,8 @@ PNR_EXE ?= $(shell command -v laypnr)
 # SIMULATION AND EQUIVALENCE
 SIM_EXE   ?= poppy
 EQUIV_EXE ?= eqcheck
+
+# CLOCK TREE
+# The tree builder trades skew for data slack unless a limit is given. 30 ps
+# is the port-register skew that sign-off allows on this kit.
+CTS_TREE_ARGS = -max_skew 30

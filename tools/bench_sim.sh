@@ -1,0 +1,20 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+mode=$1
+seed=$2
+shift 2
+extra=()
+if [ "$mode" = random-start ]; then
+  extra=(--two-state=random:"$seed" --two-state-module mackenzie_bir)
+fi
+log=build/bench/poppy_$mode.log
+mkdir -p build/bench
+poppy sim -f tb/bench.f --top bir_tb --seed "$seed" --timescale 1ns/1ps --build-threads 4 "${extra[@]}" "$@" > "$log" 2>&1
+status=$?
+last=$(grep -v '^- ' "$log" | tail -1)
+echo "$mode: $last"
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
+  echo "see $log"
+  exit 1
+fi
