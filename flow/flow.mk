@@ -78,3 +78,93 @@ check-floorplan-bad: $(BUILD_DIR)/place/$(DESIGN).def
 	    CHECK_BREAK=1 > $(BUILD_DIR)/place/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a broken floorplan"; exit 1; fi
 	grep 'FAIL' $(BUILD_DIR)/place/check_floorplan_bad.log
+
+# LATER STAGES
+# Scan stitching, clock tree, routing and finishing run in a flow folder of
+# their own, so the placement above stays as it is.
+LATE_DIR  = $(BUILD_DIR)/flow
+ORFS_LATE = $(ORFS) RESULTS_DIR=$(LATE_DIR) LOG_DIR=$(LATE_DIR)/logs \
+	REPORTS_DIR=$(LATE_DIR)/reports OBJECTS_DIR=$(LATE_DIR)/objects \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk
+LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.tcl
+
+.PHONY: scan cts global-route route eqcheck eqcheck-route
+
+# SCAN CHAINS
+scan: $(BUILD_DIR)/scan/$(DESIGN).def
+
+$(BUILD_DIR)/scan/$(DESIGN).def: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_DIR)/flow/scan_stitch.tcl
+	mkdir -p $(@D) $(LATE_DIR)/logs
+	cp $(ORFS_RESULTS)/3_place.odb $(LATE_DIR)/3_place_unstitched.odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(LATE_DIR)/3_place.sdc
+	$(ORFS_LATE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan \
+	    STAGE_OUT=$(@D)/$(DESIGN) > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+	grep '^Scan:' $(@D)/scan.log | tail -2
+
+# CLOCK TREE
+cts: $(BUILD_DIR)/cts/$(DESIGN).def
+
+$(BUILD_DIR)/cts/$(DESIGN).def: $(BUILD_DIR)/scan/$(DESIGN).def $(PROJECT_DIR)/flow/cts.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	$(ORFS_LATE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
+	    STAGE_OUT=$(@D)/$(DESIGN) FUNC_SDC=$(FUNC_SDC) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" \
+	    > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	cat $(@D)/$(DESIGN).summary
+
+# GLOBAL ROUTE
+# The stage stops on overflow. Its congestion report is kept beside the
+# saved design.
+global-route: $(BUILD_DIR)/route/global.def
+
+$(BUILD_DIR)/route/global.def: $(BUILD_DIR)/cts/$(DESIGN).def $(LATE_SCRIPTS)
+	mkdir -p $(@D)
+	$(ORFS_LATE) do-5_1_grt SAVE_AS=$(@D)/global > $(@D)/global.log 2>&1 \
+	    || { grep -E 'GRT-|overflow' $(@D)/global.log | tail -20; exit 1; }
+	cp $(LATE_DIR)/reports/congestion.rpt $(@D)/congestion.rpt
+	grep -E 'Total|GRT-0096|overflow' $(@D)/global.log | tail -8
+
+# DETAILED ROUTE AND FINISHING
+# Detailed routing with antenna repair, filler cells, the final report and
+# the GDS merge. The final DEF and GDS stay at the paths that sign-off
+# reads (build/flow/6_final.*).
+route: $(LATE_DIR)/6_final.gds
+
+$(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def
+	$(ORFS_LATE) do-5_2_route SAVE_AS=$(BUILD_DIR)/route/$(DESIGN) > $(BUILD_DIR)/route/detailed.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/route/detailed.log; exit 1; }
+	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/route/fill.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/route/fill.log; exit 1; }
+	$(ORFS_LATE) do-finish > $(BUILD_DIR)/route/finish.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/route/finish.log; exit 1; }
+	$(ORFS_LATE) do-gds > $(BUILD_DIR)/route/gds.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/route/gds.log; exit 1; }
+	grep -E 'DRT-0199|violations' $(BUILD_DIR)/route/detailed.log | tail -3
+
+# EQUIVALENCE
+# The synthesized netlist and the routed netlist against the RTL. The routed
+# one carries the scan chains, so scan_en is held low and the scan outputs
+# are left out of both sides.
+EQUIV_RUN = $(PROJECT_DIR)/tools/eqcheck.sh
+EQUIV_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EQUIV_TOP=$(DESIGN) EQUIV_RTL="$(RTL_FILES)" \
+	EQUIV_STAGES=$(BUILD_DIR)/synth/stages EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=2400
+
+eqcheck: $(BUILD_DIR)/eqcheck/synth/status.txt
+
+$(BUILD_DIR)/eqcheck/synth/status.txt: $(BUILD_DIR)/synth/$(DESIGN).v $(RTL_FILES) $(EQUIV_RUN)
+	$(EQUIV_ENV) $(EQUIV_RUN) $< $(@D)
+
+eqcheck-route: $(BUILD_DIR)/eqcheck/route/status.txt
+
+$(BUILD_DIR)/eqcheck/route/status.txt: $(LATE_DIR)/6_final.gds $(RTL_FILES) $(EQUIV_RUN)
+	$(EQUIV_ENV) $(EQUIV_RUN) $(LATE_DIR)/6_final.v $(@D) scan
+
+# EQUIVALENCE CHECK ON A BROKEN NETLIST
+# One NAND2 of the synthesized netlist turns into an AND2, and the check
+# must report the difference (exit 1; no answer does not count).
+eqcheck-bad: $(BUILD_DIR)/synth/$(DESIGN).v
+	mkdir -p $(BUILD_DIR)/eqcheck/bad_input
+	awk '!done && /^ *NAND2x1_ASAP7_75t_R /{sub(/NAND2x1_ASAP7_75t_R/, "AND2x2_ASAP7_75t_R"); done=1} {print}' \
+	    $< > $(BUILD_DIR)/eqcheck/bad_input/$(DESIGN).v
+	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/eqcheck/bad_input/$(DESIGN).v $(BUILD_DIR)/eqcheck/bad; \
+	    status=$$?; grep -h 'Verdict' $(BUILD_DIR)/eqcheck/bad/run.log; \
+	    if [ $$status -ne 1 ]; then echo "the broken netlist was not found different"; exit 1; fi

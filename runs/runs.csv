@@ -5,3 +5,7 @@ place_01,placement,8,149532,23906,69179,0.679,-281.1,-39554.4,-6.3,,not routed,p
 place_02,placement,8,145828,22715,68846,0.665,-151.5,-8021.8,-0.1,,not routed,place_02_eight_banks.rst
 place_03,placement,8,146171,23316,68846,0.674,-218.9,-58168.6,-5.2,16% of die over 100% (worst 197%),not routed,place_02_eight_banks.rst
 place_04,placement,4,87745,14587,39146,0.675,-8.1,-18.0,-5.9,3% of die over 100% (worst 123%),not routed,place_04_four_banks.rst
+scan_01,scan chains,4,87777,,39146,,,,,,not routed,cts_01_scan_tree.rst
+cts_01,clock tree,4,98342,,39146,0.714,-8.1,-62.2,10.0,,not routed,cts_01_scan_tree.rst
+route_01,global route (stopped in pin access),4,98342,,39146,0.714,-8.1,-62.2,10.0,not routed (195 pins without access),not routed,route_01_access_and_edges.rst
+trial_01,global route (aspect 1.24 and wide south pins; trial only),4,98778,,39118,0.716,0.5,0.0,9.5,11569 tracks on M2/M4/M6 (worst 114%),not routed,route_01_access_and_edges.rst

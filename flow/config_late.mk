@@ -1,0 +1,15 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# GLOBAL ROUTE
+# Overflow stops the stage, so congestion is judged here before any
+# detailed routing.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/save_hook.tcl
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/save_hook.tcl
+
+# FINISHING
+export SKIP_REPORT_METRICS = 1

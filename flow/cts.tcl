@@ -1,0 +1,135 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder puts every RAM on a macro tree of its own, clocked well
+# ahead of the flops, which costs hold buffers on every RAM input. The RAM
+# clock pins are taken off their nets here and hung on the register tree
+# once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "Clock tree: [llength $macro_clocks] macro clock pins set aside"
+
+# TREE
+# Clock wires are estimated on M5 (19 ohm/um), not the platform's 51. The
+# tree is built from LVT buffers, and the skew limit comes from the tool
+# settings.
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    {*}$::env(CTS_TREE_ARGS)
+
+# MACROS ON THE REGISTER TREE
+# Each macro clock pin joins the nearest leaf net that descends from its old
+# net through buffers alone (an even number of inverters).
+proc clock_root {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
+    }
+    return [list $net $inversions]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} continue
+    lassign [clock_root $net] root inversions
+    if {$inversions % 2 == 0} {
+        dict set leaves $net $root
+    }
+}
+
+foreach entry $macro_clocks {
+    lassign $entry iterm old
+    set box [[$iterm getInst] getBBox]
+    set pin_x [$box xMin]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best $old
+    set best_distance inf
+    dict for {leaf root} $leaves {
+        if {$root ne $old || $leaf eq $old} continue
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# PROPAGATED CONSTRAINTS
+# With the tree built, the constraints are read again so the clock is
+# propagated and the port budgets count from the mean register arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+
+# TIMING REPAIR
+# Setup in functional mode. Hold with scan_en left free, so the shift paths
+# from each QN to the next SI are repaired too; scan_en has no budget in
+# this file, so releasing it adds no timed path of its own.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# RESULTS
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
+
+set summary [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+unset_case_analysis [get_ports scan_en]
+append summary [format "\nhold_scan_free_ps %.1f" [worst_slack -min -corner fast]]
+set_case_analysis 0 [get_ports scan_en]
+puts $summary
+set out [open $::env(STAGE_OUT).summary w]
+puts $out $summary
+close $out
+
+set report $::env(STAGE_OUT).timing.rpt
+report_clock_skew -setup -corner slow > $report
+report_clock_skew -hold -corner fast >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1 >> $report

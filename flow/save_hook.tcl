@@ -1,0 +1,2 @@
+write_db $::env(SAVE_AS).odb
+write_def $::env(SAVE_AS).def
