@@ -26,7 +26,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # The floorplan script turns these into the exact core before the rows are
 # made, counting every flop at the size of its scan twin.
 export CORE_UTILIZATION    = 66
-export CORE_WIDTH_OVER_HEIGHT = 1.0
+# Taller than wide (height 1.24 times the width), so that the west and east
+# edges carry their 1,344 pins each with room, and the central band between
+# the bank rows holds both central RAMs standing, pins to the side.
+export CORE_WIDTH_OVER_HEIGHT = 0.81
 export CORE_MARGIN         = 2.16
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl

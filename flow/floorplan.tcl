@@ -100,23 +100,18 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 
 # CENTRAL BAND
 # The ownership RAM sits west of the centre and the payload RAM east of it,
-# with the egress logic between them. Where the band between the bank rows
-# is too low for them standing (42 um and 28 um), both lie turned by 90
-# degrees with their pins facing down.
+# with the egress logic between them. Both stand, because turned by 90
+# degrees their M4 pins face down and lose router access.
 set centre_x [expr {$margin + $width / 2}]
 set centre_y [expr {$margin + $height / 2}]
 set band [expr {$height - 4 * $way_height - 2 * $halo}]
-if {$band >= $way_height + 2 * $halo + 14.0} {
-    place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 8.93 - 12}] 0.048] \
-        [grid [expr {$centre_y - 21}] 0.048] MY
-    place_fixed u_payload.u_macro [grid [expr {$centre_x + 12}] 0.048] \
-        [grid [expr {$centre_y - 14}] 0.048] R0
-} else {
-    place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 42 - 6}] 0.048] \
-        [grid [expr {$centre_y - 8.93 / 2}] 0.048] R90
-    place_fixed u_payload.u_macro [grid [expr {$centre_x + 6}] 0.048] \
-        [grid [expr {$centre_y - 8.36 / 2}] 0.048] R90
+if {$band < $way_height + 2 * $halo} {
+    error "central band of [format %.2f $band] um is too low for the ownership RAM standing"
 }
+place_fixed u_owner.u_table.u_macro [grid [expr {$centre_x - 8.93 - 12}] 0.048] \
+    [grid [expr {$centre_y - 21}] 0.048] MY
+place_fixed u_payload.u_macro [grid [expr {$centre_x + 12}] 0.048] \
+    [grid [expr {$centre_y - 14}] 0.048] R0
 
 # KEEP-OUTS
 # The south pins reach the central band through the gap at the centre of

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_SCRIPTS     = $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/tools/place_scan_enable.tcl
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place picture layout-picture check-floorplan check-floorplan-bad
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -66,6 +66,13 @@ $(BUILD_DIR)/picture/$(DESIGN).png: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_D
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	    RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    PICTURE_DEF=$< PICTURE_PNG=$@
+
+# README PICTURE
+# The small picture that the README shows, made from the placed DEF.
+layout-picture: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=layout_picture \
+	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=720
 
 # FLOORPLAN CHECK
 # The second target breaks a copy of the placed design and must see the

@@ -12,4 +12,8 @@ foreach net {VDD VSS} {
         odb::dbSWire_destroy $wire
     }
 }
-save_image -width 1600 $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)

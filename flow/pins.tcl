@@ -90,10 +90,10 @@ foreach pin $south_pins {
     set x [expr {$centre + ($index - $clock_index) * $south_step}]
     if {$index % 2 == 0} {
         place_pin -pin_name $pin -layer M4 -location [list [on_track $x 0.012 0.048] [expr {$pin_length / 2}]] \
-            -pin_size [list 0.024 $pin_length]
+            -pin_size [list 0.072 $pin_length]
     } else {
         place_pin -pin_name $pin -layer M6 -location [list [on_track $x 0.016 0.064] [expr {$pin_length / 2}]] \
-            -pin_size [list 0.032 $pin_length]
+            -pin_size [list 0.072 $pin_length]
     }
     incr index
 }

@@ -9,3 +9,4 @@ scan_01,scan chains,4,87777,,39146,,,,,,not routed,cts_01_scan_tree.rst
 cts_01,clock tree,4,98342,,39146,0.714,-8.1,-62.2,10.0,,not routed,cts_01_scan_tree.rst
 route_01,global route (stopped in pin access),4,98342,,39146,0.714,-8.1,-62.2,10.0,not routed (195 pins without access),not routed,route_01_access_and_edges.rst
 trial_01,global route (aspect 1.24 and wide south pins; trial only),4,98778,,39118,0.716,0.5,0.0,9.5,11569 tracks on M2/M4/M6 (worst 114%),not routed,route_01_access_and_edges.rst
+place_05,placement,4,88349,14601,39118,0.655,-3.7,-11.8,-6.1,,not routed,place_05_taller_core.rst
