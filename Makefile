@@ -5,7 +5,7 @@ THREADS ?= 8
 CONFIG = signoff/mackenzie_bir.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all function early ci model
+.PHONY: all function mutants early ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
 -include $(PROJECT_DIR)/model/model.mk
@@ -16,6 +16,10 @@ all: place picture
 # The testbench on the RTL, through the sign-off command's own bench check.
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function -j $(THREADS)
+
+# COVERAGE AND MUTANTS
+mutants:
+	signoff run $(CONFIG) --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants -j $(THREADS)
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF.

@@ -25,9 +25,11 @@ step() {
 
 # FUNCTION
 step function make THREADS="$THREADS" function
+step mutants make THREADS="$THREADS" mutants
 
 # FLOW
 step synth make THREADS="$THREADS" synth
+step eqcheck make THREADS="$THREADS" eqcheck
 step floorplan make THREADS="$THREADS" floorplan
 step place make THREADS="$THREADS" place
 step picture make THREADS="$THREADS" picture
