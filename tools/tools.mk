@@ -16,3 +16,6 @@ EQUIV_EXE ?= eqcheck
 # The tree builder trades skew for data slack unless a limit is given. 30 ps
 # is the port-register skew that sign-off allows on this kit.
 CTS_TREE_ARGS = -max_skew 30
+
+# Equivalence job writer and runner, called by flow/flow.mk.
+EQUIV_RUN = $(PROJECT_DIR)/tools/eqcheck.sh
