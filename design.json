@@ -72,7 +72,8 @@
    "+test=broadcast",
    "+test=stalls",
    "+test=timeouts",
-   "+test=hash"
+   "+test=hash",
+   "+test=soak +seed=3"
   ]
  },
  "spec": "doc/interface.rst",

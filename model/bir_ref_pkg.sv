@@ -89,19 +89,27 @@ package bir_ref_pkg;
     return {tag[37:2], 8'(set), tag[1:0]};
   endfunction
 
-  // Pick the lowest hashed bits so that the line falls into bank and set.
-  // The bits above 12 come from seed, the bank hash then fixes a[12:10].
+  class placement;
+
+    // Pick the lowest hashed bits so that the line falls into bank and set.
+    // The bits above 12 come from seed, the bank hash then fixes a[12:10].
+    static function bit [45:0] line_in(int bank, int set, bit [45:0] seed, bit [1:0] slice);
+      bit [45:0] line;
+      line = seed;
+      line[9:2] = 8'(set);
+      line[1:0] = slice;
+      for (int low = 0; low < 8; low++) begin
+        line[12:10] = 3'(low);
+        if (bank_of(line) == bank)
+          return line;
+      end
+      return line;
+    endfunction
+
+  endclass
+
   function automatic bit [45:0] line_in(int bank, int set, bit [45:0] seed, bit [1:0] slice);
-    bit [45:0] line;
-    line = seed;
-    line[9:2] = 8'(set);
-    line[1:0] = slice;
-    for (int low = 0; low < 8; low++) begin
-      line[12:10] = 3'(low);
-      if (bank_of(line) == bank)
-        return line;
-    end
-    return line;
+    return placement::line_in(bank, set, seed, slice);
   endfunction
 
   // SEC-DED CODE
@@ -126,51 +134,61 @@ package bir_ref_pkg;
     return {codeword[63:33], codeword[31:17], codeword[15:9], codeword[7:5], codeword[3]};
   endfunction
 
+  class secded;
+
+    static function bit [6:0] ecc_check_bits(bit [56:0] data);
+      bit [63:0] codeword;
+      bit [6:0] check;
+      codeword = spread(data);
+      for (int k = 0; k < 6; k++)
+        check[k] = ^(codeword & POSITION_MASK[k]);
+      codeword[1] = check[0];
+      codeword[2] = check[1];
+      codeword[4] = check[2];
+      codeword[8] = check[3];
+      codeword[16] = check[4];
+      codeword[32] = check[5];
+      check[6] = ^codeword;
+      return check;
+    endfunction
+
+    static function int ecc_classify(bit [63:0] word, output bit [63:0] corrected);
+      bit [63:0] codeword;
+      bit [5:0] syndrome;
+      bit overall;
+      codeword = spread(word[56:0]);
+      codeword[1] = word[57];
+      codeword[2] = word[58];
+      codeword[4] = word[59];
+      codeword[8] = word[60];
+      codeword[16] = word[61];
+      codeword[32] = word[62];
+      for (int k = 0; k < 6; k++)
+        syndrome[k] = ^(codeword & POSITION_MASK[k]);
+      overall = (^codeword) ^ word[63];
+      corrected = word;
+      if (syndrome == 0 && !overall)
+        return 0;
+      if (!overall)
+        return 2;
+      if (syndrome == 0) begin
+        corrected[63] = ~word[63];
+        return 1;
+      end
+      codeword[syndrome] = ~codeword[syndrome];
+      corrected = {word[63], codeword[32], codeword[16], codeword[8], codeword[4], codeword[2], codeword[1], gather(codeword)};
+      return 1;
+    endfunction
+
+  endclass
+
   function automatic bit [6:0] ecc_check_bits(bit [56:0] data);
-    /* verilator no_inline_task */
-    bit [63:0] codeword;
-    bit [6:0] check;
-    codeword = spread(data);
-    for (int k = 0; k < 6; k++)
-      check[k] = ^(codeword & POSITION_MASK[k]);
-    codeword[1] = check[0];
-    codeword[2] = check[1];
-    codeword[4] = check[2];
-    codeword[8] = check[3];
-    codeword[16] = check[4];
-    codeword[32] = check[5];
-    check[6] = ^codeword;
-    return check;
+    return secded::ecc_check_bits(data);
   endfunction
 
   // 0 clean, 1 corrected, 2 uncorrectable
   function automatic int ecc_classify(bit [63:0] word, output bit [63:0] corrected);
-    /* verilator no_inline_task */
-    bit [63:0] codeword;
-    bit [5:0] syndrome;
-    bit overall;
-    codeword = spread(word[56:0]);
-    codeword[1] = word[57];
-    codeword[2] = word[58];
-    codeword[4] = word[59];
-    codeword[8] = word[60];
-    codeword[16] = word[61];
-    codeword[32] = word[62];
-    for (int k = 0; k < 6; k++)
-      syndrome[k] = ^(codeword & POSITION_MASK[k]);
-    overall = (^codeword) ^ word[63];
-    corrected = word;
-    if (syndrome == 0 && !overall)
-      return 0;
-    if (!overall)
-      return 2;
-    if (syndrome == 0) begin
-      corrected[63] = ~word[63];
-      return 1;
-    end
-    codeword[syndrome] = ~codeword[syndrome];
-    corrected = {word[63], codeword[32], codeword[16], codeword[8], codeword[4], codeword[2], codeword[1], gather(codeword)};
-    return 1;
+    return secded::ecc_classify(word, corrected);
   endfunction
 
   function automatic bit [63:0] entry_word(bit [37:0] tag, bit [15:0] sharers, bit [2:0] state);
@@ -190,15 +208,22 @@ package bir_ref_pkg;
     bit waits;
   } outcome_t;
 
+  class outcome_format;
+
+    static function string outcome_text(outcome_t outcome);
+      string text;
+      text = $sformatf("status %0d snoops %04h", outcome.status, outcome.targets);
+      if (outcome.evicts)
+        text = {text, $sformatf(" evicts %012h snoops %04h", outcome.victim_line, outcome.victim_targets)};
+      if (outcome.waits)
+        text = {text, " waits"};
+      return text;
+    endfunction
+
+  endclass
+
   function automatic string outcome_text(outcome_t outcome);
-    /* verilator no_inline_task */
-    string text;
-    text = $sformatf("status %0d snoops %04h", outcome.status, outcome.targets);
-    if (outcome.evicts)
-      text = {text, $sformatf(" evicts %012h snoops %04h", outcome.victim_line, outcome.victim_targets)};
-    if (outcome.waits)
-      text = {text, " waits"};
-    return text;
+    return outcome_format::outcome_text(outcome);
   endfunction
 
   typedef struct {

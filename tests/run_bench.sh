@@ -1,0 +1,64 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+RUNS=(
+  "+test=latency"
+  "+test=workload"
+  "+test=reset"
+  "+test=errors"
+  "+test=ownership"
+  "+test=hazards"
+  "+test=eviction"
+  "+test=broadcast"
+  "+test=stalls"
+  "+test=timeouts"
+  "+test=hash"
+  "+test=soak +seed=4"
+)
+PERIOD="+period_ns=0.952"
+
+case "${1:-}" in
+  --four-state)
+    exec tools/bench_sim.sh four-state 1 +test=reset "$PERIOD"
+    ;;
+  --random-start)
+    exec tools/bench_sim.sh random-start "${2:-7}" +test=reset "$PERIOD"
+    ;;
+  "")
+    ;;
+  *)
+    echo "usage: $0 [--four-state | --random-start [SEED]]" >&2
+    exit 2
+    ;;
+esac
+
+BUILD=build/bench
+mkdir -p "$BUILD"
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module bir_tb -f tb/bench.f -Mdir "$BUILD" -o bir_tb > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$BUILD/bir_tb" ]; then
+  grep -E "%Error" "$BUILD/build.log" | head -20
+  echo "bench build failed, see $BUILD/build.log"
+  exit 1
+fi
+
+failed=0
+start=$(date +%s%N)
+for run in "${RUNS[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$BUILD/$name.log"
+  "$BUILD/bir_tb" $run "$PERIOD" > "$log" 2>&1
+  last=$(grep -v '^- ' "$log" | tail -1)
+  printf '%-24s %s\n' "$name" "$last"
+  if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    failed=$((failed + 1))
+  fi
+done
+end=$(date +%s%N)
+elapsed=$(( (end - start) / 1000000 ))
+printf 'simulation wall time %d.%03d s for %d runs\n' $((elapsed / 1000)) $((elapsed % 1000)) "${#RUNS[@]}"
+if [ "$failed" -ne 0 ]; then
+  echo "$failed runs failed"
+  exit 1
+fi
