@@ -95,7 +95,7 @@ ORFS_LATE = $(ORFS) RESULTS_DIR=$(LATE_DIR) LOG_DIR=$(LATE_DIR)/logs \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk
 LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.tcl
 
-.PHONY: scan cts global-route route eqcheck eqcheck-route
+.PHONY: scan cts global-route route equivalence equivalence-route
 
 # SCAN CHAINS
 scan: $(BUILD_DIR)/scan/$(DESIGN).def
@@ -151,27 +151,26 @@ $(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def
 # The synthesized netlist and the routed netlist against the RTL. The routed
 # one carries the scan chains, so scan_en is held low and the scan outputs
 # are left out of both sides.
-EQUIV_RUN = $(PROJECT_DIR)/tools/eqcheck.sh
 EQUIV_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EQUIV_TOP=$(DESIGN) EQUIV_RTL="$(RTL_FILES)" \
 	EQUIV_STAGES=$(BUILD_DIR)/synth/stages EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=2400
 
-eqcheck: $(BUILD_DIR)/eqcheck/synth/status.txt
+equivalence: $(BUILD_DIR)/equivalence/synth/status.txt
 
-$(BUILD_DIR)/eqcheck/synth/status.txt: $(BUILD_DIR)/synth/$(DESIGN).v $(RTL_FILES) $(EQUIV_RUN)
+$(BUILD_DIR)/equivalence/synth/status.txt: $(BUILD_DIR)/synth/$(DESIGN).v $(RTL_FILES) $(EQUIV_RUN)
 	$(EQUIV_ENV) $(EQUIV_RUN) $< $(@D)
 
-eqcheck-route: $(BUILD_DIR)/eqcheck/route/status.txt
+equivalence-route: $(BUILD_DIR)/equivalence/route/status.txt
 
-$(BUILD_DIR)/eqcheck/route/status.txt: $(LATE_DIR)/6_final.gds $(RTL_FILES) $(EQUIV_RUN)
+$(BUILD_DIR)/equivalence/route/status.txt: $(LATE_DIR)/6_final.gds $(RTL_FILES) $(EQUIV_RUN)
 	$(EQUIV_ENV) $(EQUIV_RUN) $(LATE_DIR)/6_final.v $(@D) scan
 
 # EQUIVALENCE CHECK ON A BROKEN NETLIST
 # One NAND2 of the synthesized netlist turns into an AND2, and the check
 # must report the difference (exit 1; no answer does not count).
-eqcheck-bad: $(BUILD_DIR)/synth/$(DESIGN).v
-	mkdir -p $(BUILD_DIR)/eqcheck/bad_input
+equivalence-bad: $(BUILD_DIR)/synth/$(DESIGN).v
+	mkdir -p $(BUILD_DIR)/equivalence/bad_input
 	awk '!done && /^ *NAND2x1_ASAP7_75t_R /{sub(/NAND2x1_ASAP7_75t_R/, "AND2x2_ASAP7_75t_R"); done=1} {print}' \
-	    $< > $(BUILD_DIR)/eqcheck/bad_input/$(DESIGN).v
-	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/eqcheck/bad_input/$(DESIGN).v $(BUILD_DIR)/eqcheck/bad; \
-	    status=$$?; grep -h 'Verdict' $(BUILD_DIR)/eqcheck/bad/run.log; \
+	    $< > $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v
+	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v $(BUILD_DIR)/equivalence/bad; \
+	    status=$$?; grep -h 'Verdict' $(BUILD_DIR)/equivalence/bad/run.log; \
 	    if [ $$status -ne 1 ]; then echo "the broken netlist was not found different"; exit 1; fi

@@ -29,7 +29,7 @@ step mutants make THREADS="$THREADS" mutants
 
 # FLOW
 step synth make THREADS="$THREADS" synth
-step eqcheck make THREADS="$THREADS" eqcheck
+step equivalence make THREADS="$THREADS" equivalence
 step floorplan make THREADS="$THREADS" floorplan
 step place make THREADS="$THREADS" place
 step picture make THREADS="$THREADS" picture
