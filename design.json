@@ -73,8 +73,9 @@
    "+test=stalls",
    "+test=timeouts",
    "+test=hash",
-   "+test=soak +seed=3"
-  ]
+   "+test=soak +seed=4"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/bir_ref_pkg.sv",
