@@ -221,9 +221,15 @@ Floorplan
   degrees, pins down.
 - Ports 00 to 07 are on the west edge and 08 to 15 on the east edge, north to
   south in ascending order, each port's four channels together, on M4 and
-  M6. Each port's ingress queue, acknowledgment register and snoop and
-  completion queues are kept in a region of the edge strip beside its pins,
-  sized to its registers at 40% density.
+  M6. The port logic is left to the placer. Fencing each port's registers
+  into a region of the edge strip pushed their logic into a 12 um column
+  beside the regions at over 90% density, where global routing overflowed
+  by 11,000 tracks (run cts_02). Fencing the port logic as well (found by
+  connection, since flat synthesis leaves logic unnamed) took so much of
+  the strips at 40% density that the banks' overflow logic crowded the
+  rest, and the bank paths lost 65 ps (run cts_04).
+- The ownership and payload RAMs keep 4 um free of cells beside their pin
+  edges, which face the egress logic between them.
 - Signals route on M2 to M7 (M1 is the cells' pin layer) and power on M8 and
   M9.
 

@@ -12,7 +12,9 @@ MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
 export CORNER              = WC
-export ASAP7_USE_VT        = RVT LVT
+# Timing repair may also take SLVT cells. The requirements allow them up to
+# a quarter of the cells.
+export ASAP7_USE_VT        = RVT LVT SLVT
 
 # LIBRARIES AND CORNERS
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -53,5 +55,5 @@ export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/place_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # REPAIR
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10

@@ -12,4 +12,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/save_hook.tcl
 
 # FINISHING
-export SKIP_REPORT_METRICS = 1
+# The flow's own drop analysis is left out: the platform gives M8 and M9 no
+# resistance, and the sign-off run measures the drop from the feed points.
+export SKIP_REPORT_METRICS   = 1
+export PWR_NETS_VOLTAGES     =
+export GND_NETS_VOLTAGES     =
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_summary.tcl

@@ -125,47 +125,12 @@ set south [odb::dbBlockage_create $block $gap_low [expr {round($margin * $dbu)}]
 set north [odb::dbBlockage_create $block $gap_low [expr {round($core_top * $dbu) - $row_depth}] \
     $gap_high [expr {round($core_top * $dbu)}]]
 
-# PORT STRIPS
-# Each port's ingress queue, acknowledgment register and snoop and
-# completion output queues stay in the edge strip beside its own pins, in
-# the slot of the core height that pins.tcl gives the port. Only their
-# registers carry the port's name, and the logic follows them. A region is
-# as wide as its registers need at 40% density, so that other cells keep
-# the rest of the strip.
-set slot [expr {$height / 8}]
-array set port_area {}
-foreach inst [$block getInsts] {
-    if {![regexp {^g_port\\?\[(\d+)\\?\]\.} [$inst getName] -> number]} continue
-    set number [scan $number %d]
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    }
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {![info exists port_area($number)]} {
-        set port_area($number) 0.0
-    }
-    set port_area($number) [expr {$port_area($number) + $area}]
-}
-foreach inst [$block getInsts] {
-    if {![regexp {^g_port\\?\[(\d+)\\?\]\.} [$inst getName] -> number]} continue
-    set number [scan $number %d]
-    set name [format port%02d $number]
-    set group [$block findGroup $name]
-    if {$group eq "NULL"} {
-        set region_width [expr {min($strip - $halo, max(4.0, $port_area($number) / ($slot * 0.4)))}]
-        set region_width [grid $region_width 0.054]
-        set top [expr {$core_top - ($number % 8) * $slot}]
-        if {$number < 8} {
-            set left $margin
-        } else {
-            set left [expr {$core_right - $region_width}]
-        }
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($top - $slot) * $dbu)}] \
-            [expr {round(($left + $region_width) * $dbu)}] [expr {round($top * $dbu)}]
-        set group [odb::dbGroup_create $region $name]
-    }
-    $group addInst $inst
-}
+# The ownership and payload RAMs face each other across the egress logic,
+# and their pin edges take about 80 wires each. A further 2 um beside each
+# pin edge stays free of cells, so that the wires can leave on M4 and M6.
+set owner_box [[$block findInst u_owner.u_table.u_macro] getBBox]
+odb::dbBlockage_create $block [expr {[$owner_box xMax] + round($halo * $dbu)}] [$owner_box yMin] \
+    [expr {[$owner_box xMax] + round(2 * $halo * $dbu)}] [$owner_box yMax]
+set payload_box [[$block findInst u_payload.u_macro] getBBox]
+odb::dbBlockage_create $block [expr {[$payload_box xMin] - round(2 * $halo * $dbu)}] [$payload_box yMin] \
+    [expr {[$payload_box xMin] - round($halo * $dbu)}] [$payload_box yMax]

@@ -22,13 +22,25 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_SCRIPTS     = $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/tools/place_scan_enable.tcl
 
-.PHONY: synth floorplan place picture layout-picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place picture layout-picture check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hash of its committed inputs.
+# The stamp is rewritten only when that hash changes, so a fresh checkout or
+# a touched file with the same content redoes nothing.
+STAMPS = $(BUILD_DIR)/stamps
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D); cd $(PROJECT_DIR) && sha256sum $$(patsubst $(PROJECT_DIR)/%,%,$(2)) > $$@.new; \
+	    if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
 
-$(BUILD_DIR)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk))
+$(BUILD_DIR)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	mkdir -p $(@D)
 	cd $(PROJECT_DIR) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_TOP=$(DESIGN) \
 	    SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$@.tmp \
@@ -43,7 +55,8 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) $(PROJECT_DIR)/tools/sy
 # is out of date.
 floorplan: $(BUILD_DIR)/floorplan/$(DESIGN).def
 
-$(BUILD_DIR)/floorplan/$(DESIGN).def: $(BUILD_DIR)/synth/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
+$(eval $(call content_stamp,floorplan,$(FUNC_SDC) $(FLOORPLAN_SCRIPTS)))
+$(BUILD_DIR)/floorplan/$(DESIGN).def: $(BUILD_DIR)/synth/$(DESIGN).v $(STAMPS)/floorplan.sha
 	mkdir -p $(@D)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/save_stage.tcl RUN_LOG_NAME_STEM=2_save \
@@ -52,7 +65,8 @@ $(BUILD_DIR)/floorplan/$(DESIGN).def: $(BUILD_DIR)/synth/$(DESIGN).v $(FUNC_SDC)
 # PLACEMENT
 place: $(BUILD_DIR)/place/$(DESIGN).def
 
-$(BUILD_DIR)/place/$(DESIGN).def: $(BUILD_DIR)/floorplan/$(DESIGN).def $(PLACE_SCRIPTS)
+$(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
+$(BUILD_DIR)/place/$(DESIGN).def: $(BUILD_DIR)/floorplan/$(DESIGN).def $(STAMPS)/place.sha
 	mkdir -p $(@D)
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/save_stage.tcl RUN_LOG_NAME_STEM=3_save \
@@ -61,7 +75,8 @@ $(BUILD_DIR)/place/$(DESIGN).def: $(BUILD_DIR)/floorplan/$(DESIGN).def $(PLACE_S
 # PICTURE
 picture: $(BUILD_DIR)/picture/$(DESIGN).png
 
-$(BUILD_DIR)/picture/$(DESIGN).png: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_DIR)/flow/picture.tcl
+$(eval $(call content_stamp,picture,$(PROJECT_DIR)/flow/picture.tcl))
+$(BUILD_DIR)/picture/$(DESIGN).png: $(BUILD_DIR)/place/$(DESIGN).def $(STAMPS)/picture.sha
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	    RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
@@ -100,7 +115,8 @@ LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.
 # SCAN CHAINS
 scan: $(BUILD_DIR)/scan/$(DESIGN).def
 
-$(BUILD_DIR)/scan/$(DESIGN).def: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_DIR)/flow/scan_stitch.tcl
+$(eval $(call content_stamp,scan,$(PROJECT_DIR)/flow/scan_stitch.tcl))
+$(BUILD_DIR)/scan/$(DESIGN).def: $(BUILD_DIR)/place/$(DESIGN).def $(STAMPS)/scan.sha
 	mkdir -p $(@D) $(LATE_DIR)/logs
 	cp $(ORFS_RESULTS)/3_place.odb $(LATE_DIR)/3_place_unstitched.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(LATE_DIR)/3_place.sdc
@@ -111,7 +127,8 @@ $(BUILD_DIR)/scan/$(DESIGN).def: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_DIR)
 # CLOCK TREE
 cts: $(BUILD_DIR)/cts/$(DESIGN).def
 
-$(BUILD_DIR)/cts/$(DESIGN).def: $(BUILD_DIR)/scan/$(DESIGN).def $(PROJECT_DIR)/flow/cts.tcl $(FUNC_SDC)
+$(eval $(call content_stamp,cts,$(PROJECT_DIR)/flow/cts.tcl $(FUNC_SDC)))
+$(BUILD_DIR)/cts/$(DESIGN).def: $(BUILD_DIR)/scan/$(DESIGN).def $(STAMPS)/cts.sha
 	mkdir -p $(@D)
 	$(ORFS_LATE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
 	    STAGE_OUT=$(@D)/$(DESIGN) FUNC_SDC=$(FUNC_SDC) CTS_TREE_ARGS="$(CTS_TREE_ARGS)" \
@@ -123,7 +140,8 @@ $(BUILD_DIR)/cts/$(DESIGN).def: $(BUILD_DIR)/scan/$(DESIGN).def $(PROJECT_DIR)/f
 # saved design.
 global-route: $(BUILD_DIR)/route/global.def
 
-$(BUILD_DIR)/route/global.def: $(BUILD_DIR)/cts/$(DESIGN).def $(LATE_SCRIPTS)
+$(eval $(call content_stamp,global_route,$(LATE_SCRIPTS)))
+$(BUILD_DIR)/route/global.def: $(BUILD_DIR)/cts/$(DESIGN).def $(STAMPS)/global_route.sha
 	mkdir -p $(@D)
 	$(ORFS_LATE) do-5_1_grt SAVE_AS=$(@D)/global > $(@D)/global.log 2>&1 \
 	    || { grep -E 'GRT-|overflow' $(@D)/global.log | tail -20; exit 1; }
@@ -136,7 +154,8 @@ $(BUILD_DIR)/route/global.def: $(BUILD_DIR)/cts/$(DESIGN).def $(LATE_SCRIPTS)
 # reads (build/flow/6_final.*).
 route: $(LATE_DIR)/6_final.gds
 
-$(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def
+$(eval $(call content_stamp,route,$(LATE_SCRIPTS) $(PROJECT_DIR)/flow/final_summary.tcl))
+$(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def $(STAMPS)/route.sha
 	$(ORFS_LATE) do-5_2_route SAVE_AS=$(BUILD_DIR)/route/$(DESIGN) > $(BUILD_DIR)/route/detailed.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/route/detailed.log; exit 1; }
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/route/fill.log 2>&1 \
@@ -145,7 +164,20 @@ $(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def
 	    || { tail -20 $(BUILD_DIR)/route/finish.log; exit 1; }
 	$(ORFS_LATE) do-gds > $(BUILD_DIR)/route/gds.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/route/gds.log; exit 1; }
-	grep -E 'DRT-0199|violations' $(BUILD_DIR)/route/detailed.log | tail -3
+	cat $(LATE_DIR)/6_final.summary
+
+# ROUTE CHECK
+# Router DRC markers and negative slack fail unless signoff/pending lists
+# them. The second target feeds the check a summary with both and an empty
+# list, and must see it fail.
+.PHONY: check-route check-route-bad
+check-route: $(LATE_DIR)/6_final.gds
+	python3 $(PROJECT_DIR)/flow/check_route.py $(LATE_DIR)/6_final.summary $(PROJECT_DIR)/signoff/pending $(DESIGN)
+
+check-route-bad:
+	if python3 $(PROJECT_DIR)/flow/check_route.py $(PROJECT_DIR)/tests/cases/route_summary_bad.txt \
+	    $(PROJECT_DIR)/tests/cases/pending_empty.txt $(DESIGN); then \
+	    echo "check_route passed a failing summary"; exit 1; fi
 
 # EQUIVALENCE
 # The synthesized netlist and the routed netlist against the RTL. The routed
@@ -156,12 +188,13 @@ EQUIV_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EQUIV_TOP=$(DESIGN) EQUIV_
 
 equivalence: $(BUILD_DIR)/equivalence/synth/status.txt
 
-$(BUILD_DIR)/equivalence/synth/status.txt: $(BUILD_DIR)/synth/$(DESIGN).v $(RTL_FILES) $(EQUIV_RUN)
+$(eval $(call content_stamp,equivalence,$(RTL_FILES) $(EQUIV_RUN)))
+$(BUILD_DIR)/equivalence/synth/status.txt: $(BUILD_DIR)/synth/$(DESIGN).v $(STAMPS)/equivalence.sha
 	$(EQUIV_ENV) $(EQUIV_RUN) $< $(@D)
 
 equivalence-route: $(BUILD_DIR)/equivalence/route/status.txt
 
-$(BUILD_DIR)/equivalence/route/status.txt: $(LATE_DIR)/6_final.gds $(RTL_FILES) $(EQUIV_RUN)
+$(BUILD_DIR)/equivalence/route/status.txt: $(LATE_DIR)/6_final.gds $(STAMPS)/equivalence.sha
 	$(EQUIV_ENV) $(EQUIV_RUN) $(LATE_DIR)/6_final.v $(@D) scan
 
 # EQUIVALENCE CHECK ON A BROKEN NETLIST

@@ -10,3 +10,11 @@ cts_01,clock tree,4,98342,,39146,0.714,-8.1,-62.2,10.0,,not routed,cts_01_scan_t
 route_01,global route (stopped in pin access),4,98342,,39146,0.714,-8.1,-62.2,10.0,not routed (195 pins without access),not routed,route_01_access_and_edges.rst
 trial_01,global route (aspect 1.24 and wide south pins; trial only),4,98778,,39118,0.716,0.5,0.0,9.5,11569 tracks on M2/M4/M6 (worst 114%),not routed,route_01_access_and_edges.rst
 place_05,placement,4,88349,14601,39118,0.655,-3.7,-11.8,-6.1,,not routed,place_05_taller_core.rst
+cts_02,clock tree (place_05 floorplan),4,,,39118,,-6.0,-49.9,9.9,,not routed,route_02_port_regions.rst
+route_02,global route,4,,,39118,,-6.0,-49.9,9.9,11080 tracks on M2/M4/M6 at the port regions' inner edges,not routed,route_02_port_regions.rst
+place_06,placement (no port regions),4,87268,14548,39118,,-41.6,-976.1,-6.2,,not routed,route_02_port_regions.rst
+cts_03,clock tree (no port regions),4,,,39118,,-25.2,-1296.0,10.0,532 tracks (M6 over the ownership RAM),not routed,route_02_port_regions.rst
+place_07,placement (port registers and logic fenced),4,88512,14682,39118,,-51.8,-3897.8,-5.1,,not routed,route_02_port_regions.rst
+cts_04,clock tree (port registers and logic fenced),4,,,39118,,-72.8,-20036.5,1.9,4860 tracks beside the regions,not routed,route_02_port_regions.rst
+place_08,placement (no regions; SLVT in repair),4,87263,14434,39118,,31.0,0.0,-5.3,,not routed,route_02_port_regions.rst
+cts_05,clock tree,4,,,39118,,1.7,0.0,10.0,496 tracks over adjusted capacity (all on free tracks),not routed,route_02_port_regions.rst

@@ -39,5 +39,14 @@ step early make THREADS="$THREADS" early
 step check-floorplan make THREADS="$THREADS" check-floorplan
 step check-floorplan-bad make THREADS="$THREADS" check-floorplan-bad
 
+# SCAN, CLOCK TREE AND ROUTING
+step scan make THREADS="$THREADS" scan
+step cts make THREADS="$THREADS" cts
+step global-route make THREADS="$THREADS" global-route
+step route make THREADS="$THREADS" route
+step check-route make THREADS="$THREADS" check-route
+step check-route-bad make THREADS="$THREADS" check-route-bad
+step equivalence-route make THREADS="$THREADS" equivalence-route
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
