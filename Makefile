@@ -8,6 +8,7 @@ CONFIG = signoff/mackenzie_bir.toml
 .PHONY: all function mutants early ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/flow/gatesim.mk
 -include $(PROJECT_DIR)/model/model.mk
 
 all: place picture
