@@ -5,10 +5,11 @@ THREADS ?= 8
 CONFIG = signoff/mackenzie_bir.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all function mutants early ci model
+.PHONY: all function mutants early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
+include $(PROJECT_DIR)/flow/checks.mk
 -include $(PROJECT_DIR)/model/model.mk
 
 all: place picture
@@ -26,6 +27,23 @@ mutants:
 # Constraints and taps on the placed DEF.
 early: $(BUILD_DIR)/place/$(DESIGN).def
 	signoff run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff/early -j $(THREADS)
+
+# SIGN-OFF
+# The project's own checks on the routed design, then the whole sign-off run
+# in both modes. Every check runs even where an earlier one fails, and the
+# target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv,
+# which is then committed. Four jobs keep the run within the machine's
+# memory.
+SIGNOFF_THREADS ?= 4
+ROUTED_NETLIST = $(BUILD_DIR)/flow/6_final.v
+OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift-bad reset-x reset-x-bad \
+	check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad
+
+signoff: $(BUILD_DIR)/flow/6_final.gds
+	status=0; \
+	$(MAKE) -k SCAN_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) $(OWN_CHECKS) || status=1; \
+	signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -51,6 +51,10 @@ set way_width 16.72
 set way_height 42.0
 set channel 20.0
 set halo 2.0
+# The two ways of a column stand 0.576 um apart (12 M4 and 9 M6 tracks, so
+# that the pins stay on track). Abutting, the top pin of the lower way could
+# only be reached by a wire touching the upper way.
+set way_gap 0.576
 set bank_gap [expr {2 * $halo}]
 set centre_gap 10.0
 set bank_width [expr {2 * $way_width + $channel}]
@@ -87,10 +91,11 @@ for {set bank 0} {$bank < $banks} {incr bank} {
     set right [grid [expr {$x + $way_width + $channel}] 0.048]
     if {$bank < $per_row} {
         set upper [expr {$core_top - $way_height}]
+        set lower [expr {$upper - $way_height - $way_gap}]
     } else {
-        set upper [expr {$margin + $way_height}]
+        set lower $margin
+        set upper [expr {$margin + $way_height + $way_gap}]
     }
-    set lower [expr {$upper - $way_height}]
     set prefix "g_bank\[$bank\].u_bank.g_way"
     place_fixed "$prefix\[0\].u_way.u_macro" $left $upper MY
     place_fixed "$prefix\[1\].u_way.u_macro" $left $lower MY
@@ -104,7 +109,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 # degrees their M4 pins face down and lose router access.
 set centre_x [expr {$margin + $width / 2}]
 set centre_y [expr {$margin + $height / 2}]
-set band [expr {$height - 4 * $way_height - 2 * $halo}]
+set band [expr {$height - 4 * $way_height - 2 * $way_gap - 2 * $halo}]
 if {$band < $way_height + 2 * $halo} {
     error "central band of [format %.2f $band] um is too low for the ownership RAM standing"
 }
@@ -119,7 +124,7 @@ place_fixed u_payload.u_macro [grid [expr {$centre_x + 12}] 0.048] \
 # rows are too short to get taps.
 set gap_low [expr {round(($centre_x - $centre_gap / 2 + $halo) * $dbu)}]
 set gap_high [expr {round(($centre_x + $centre_gap / 2 - $halo) * $dbu)}]
-set row_depth [expr {round((2 * $way_height + $halo) * $dbu)}]
+set row_depth [expr {round((2 * $way_height + $way_gap + $halo) * $dbu)}]
 set south [odb::dbBlockage_create $block $gap_low [expr {round($margin * $dbu)}] \
     $gap_high [expr {round($margin * $dbu) + $row_depth}]]
 set north [odb::dbBlockage_create $block $gap_low [expr {round($core_top * $dbu) - $row_depth}] \

@@ -65,10 +65,14 @@ for {set number 0} {$number < 16} {incr number} {
 
 # SOUTH EDGE
 # The AHB-Lite slave, tick, reset, clock and scan ports sit in one row about
-# the centre of the south edge, around the gap between banks 5 and 6. The
-# clock takes the middle place, where its tree starts. The pins keep to M4
-# and M6 as on the other edges, each on a track of the layer above (M5 or
-# M7) so that the router reaches it by one via.
+# the centre of the south edge, around the gap between the banks. The clock
+# takes the middle place, where its tree starts. M4 and M6 run along this
+# edge, and the router reaches each pin by a via from the vertical layer
+# above. A pin is 0.2 um along the edge and as deep as the layer's second
+# width in its width table (0.12 um on M4, 0.16 um on M6), so that the via
+# stands on a track clear of the die edge. Upright pins broke the width
+# tables and right-way rules, and pins of least width left the vias'
+# enclosures outside the die.
 set south_pins {}
 for {set bit 15} {$bit >= 0} {incr bit -1} { lappend south_pins "scan_in\[$bit\]" }
 lappend south_pins scan_en ahb_hsel ahb_hwrite ahb_hready
@@ -84,16 +88,17 @@ for {set bit 15} {$bit >= 0} {incr bit -1} { lappend south_pins "scan_out\[$bit\
 
 set clock_index [lsearch $south_pins clk]
 set south_step 0.192
+set south_length 0.2
 set centre [expr {$die_width / 2}]
 set index 0
 foreach pin $south_pins {
     set x [expr {$centre + ($index - $clock_index) * $south_step}]
     if {$index % 2 == 0} {
-        place_pin -pin_name $pin -layer M4 -location [list [on_track $x 0.012 0.048] [expr {$pin_length / 2}]] \
-            -pin_size [list 0.072 $pin_length]
+        place_pin -pin_name $pin -layer M4 -location [list [on_track $x 0.012 0.048] 0.06] \
+            -pin_size [list $south_length 0.12]
     } else {
-        place_pin -pin_name $pin -layer M6 -location [list [on_track $x 0.016 0.064] [expr {$pin_length / 2}]] \
-            -pin_size [list 0.072 $pin_length]
+        place_pin -pin_name $pin -layer M6 -location [list [on_track $x 0.016 0.064] 0.08] \
+            -pin_size [list $south_length 0.16]
     }
     incr index
 }

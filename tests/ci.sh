@@ -48,5 +48,22 @@ step check-route make THREADS="$THREADS" check-route
 step check-route-bad make THREADS="$THREADS" check-route-bad
 step equivalence-route make THREADS="$THREADS" equivalence-route
 
+# GATE-LEVEL CHECKS ON THE ROUTED NETLIST
+routed=build/flow/6_final.v
+step scan-shift make THREADS="$THREADS" SCAN_NETLIST="$routed" scan-shift
+step scan-shift-bad make THREADS="$THREADS" SCAN_NETLIST="$routed" scan-shift-bad
+step reset-x make THREADS="$THREADS" RESET_NETLIST="$routed" reset-x
+step reset-x-bad make THREADS="$THREADS" RESET_NETLIST="$routed" reset-x-bad
+
+# LAYOUT CHECKS AND HAND-OFF VIEWS
+step check-vt make THREADS="$THREADS" check-vt
+step check-vt-bad make THREADS="$THREADS" check-vt-bad
+step port-skew make THREADS="$THREADS" port-skew
+step port-skew-bad make THREADS="$THREADS" port-skew-bad
+step bank-slack make THREADS="$THREADS" bank-slack
+step bank-slack-bad make THREADS="$THREADS" bank-slack-bad
+step handoff make THREADS="$THREADS" handoff
+step handoff-bad make THREADS="$THREADS" handoff-bad
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

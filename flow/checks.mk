@@ -1,0 +1,140 @@
+# LAYOUT CHECKS
+# Each check reads a DEF with the flow's LEF and Liberty files in a session
+# of its own, by default the final layout with the parasitics extracted from
+# it. CHECK_DEF names another layout; an empty CHECK_SPEF times with the
+# placement estimate instead.
+CHECK_DEF   ?= $(LATE_DIR)/6_final.def
+CHECK_DIR   ?= $(BUILD_DIR)/checks
+CHECK_SPEF  ?= $(CHECK_DIR)/$(DESIGN).spef
+REPORT_DIR  ?= $(BUILD_DIR)/reports
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+
+SLVT_LIMIT_PCT = 25
+SKEW_LIMIT_PS  = 30
+
+CHECK_RUN = $(ORFS) run RESULTS_DIR=$(CHECK_DIR) LOG_DIR=$(CHECK_DIR)/logs REPORTS_DIR=$(CHECK_DIR)/orfs \
+	OBJECTS_DIR=$(CHECK_DIR)/orfs CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF)
+
+# One session: script, log name, further variables. Its log stays in
+# $(CHECK_DIR)/logs and only its end is shown on failure.
+define check_session
+$(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 \
+	    || { tail -15 $(CHECK_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# A bad-input target runs a check that must fail, and shows its verdict.
+define expect_failure
+if $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1; then \
+	    echo "$(1) passed a bad input"; exit 1; fi
+	grep -h -E '^(FAIL|Error)' $(CHECK_DIR)/logs/$(2).log
+endef
+
+.PHONY: parasitics check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad
+
+# PARASITICS
+parasitics: $(CHECK_DIR)/$(DESIGN).spef
+
+$(CHECK_DIR)/$(DESIGN).spef: $(CHECK_DEF)
+	mkdir -p $(@D)
+	$(call check_session,extract.tcl,extract,SPEF_OUT=$@.tmp)
+	mv $@.tmp $@
+
+# SLVT SHARE
+# SLVT cells may make up at most 25% of the standard cells, fill, decap and
+# tap cells left out. The bad copy turns every RVT cell into its SLVT twin.
+check-vt: $(CHECK_DEF)
+	mkdir -p $(REPORT_DIR)
+	$(call check_session,check_vt.tcl,check_vt,SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT))
+	grep -A8 '^Standard cells' $(CHECK_DIR)/logs/check_vt.log | tee $(REPORT_DIR)/slvt.txt
+
+check-vt-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)/bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(CHECK_DIR)/bad/slvt.def
+	$(call expect_failure,check_vt.tcl,check_vt_bad,CHECK_DEF=$(CHECK_DIR)/bad/slvt.def SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT))
+
+# PORT REGISTER SKEW
+# Insertion delay and skew of the first and last registers of the host
+# channels and AHB-Lite, one session a corner. Port budgets count from the
+# mean arrival at these registers, so their spread widens the window of
+# every port. It is held to the 30 ps that the clock tree is built to
+# (CTS_TREE_ARGS).
+# The bad run takes one of them off the tree, and it must show up as the
+# earliest register.
+port-skew: $(CHECK_DEF) $(CHECK_SPEF)
+	mkdir -p $(REPORT_DIR)
+	status=0; for corner in slow fast; do \
+	    report=$(REPORT_DIR)/port_skew_$$corner.txt; rm -f $$report; \
+	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/port_skew.tcl RUN_LOG_NAME_STEM=port_skew_$$corner \
+	        CHECK_CORNER=$$corner SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_REPORT=$$report > /dev/null 2>&1 || status=1; \
+	    cat $$report 2> /dev/null || tail -15 $(CHECK_DIR)/logs/port_skew_$$corner.log; echo; \
+	done; exit $$status
+
+port-skew-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,port_skew.tcl,port_skew_bad,CHECK_CORNER=fast CHECK_SPEF= SKEW_BREAK=1 \
+	    SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_REPORT=$(CHECK_DIR)/bad/port_skew.txt)
+	log=$(CHECK_DIR)/logs/port_skew_bad.log; \
+	    broken=$$(sed -n 's/^Broken copy: \(.*\) clocked from the clk port$$/\1/p' $$log); \
+	    earliest=$$(sed -n 's/^Earliest: //p' $$log); echo "moved $$broken, earliest $$earliest"; \
+	    [ -n "$$broken" ] && [ "$$broken" = "$$earliest" ]
+
+# PER-BANK SLACK
+# Not a pass or fail check: the table goes to the reports. It stops only
+# where a register group is missing, which the bad copy provokes by
+# renaming the side FIFOs.
+bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
+	mkdir -p $(REPORT_DIR)
+	$(call check_session,bank_slack.tcl,bank_slack,CHECK_CORNER=slow BANK_REPORT=$(REPORT_DIR)/bank_slack.rst)
+	cat $(REPORT_DIR)/bank_slack.rst
+
+bank-slack-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)/bad
+	sed 's/u_bank\.\(west\|east\)_fifo_/u_bank.\1_queue_/g' $< > $(CHECK_DIR)/bad/bank.def
+	$(call expect_failure,bank_slack.tcl,bank_slack_bad,CHECK_CORNER=slow CHECK_DEF=$(CHECK_DIR)/bad/bank.def \
+	    CHECK_SPEF= BANK_REPORT=$(CHECK_DIR)/bad/bank_slack.rst)
+
+# HAND-OFF VIEWS
+# Abstract LEF, netlist, SDC and pin order come from one session, and a
+# Liberty model from each corner's own session, with an SDC that leaves the
+# port drivers to the integrator. The SPEF is the sign-off run's where that
+# run is newer than the layout, else the one extracted here.
+HANDOFF_GDS  ?= $(LATE_DIR)/6_final.gds
+SIGNOFF_SPEF ?= $(BUILD_DIR)/signoff/full/parasitics/SS.spef
+
+handoff: $(CHECK_DEF) $(CHECK_SPEF)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(call check_session,handoff_views.tcl,handoff_views,CHECK_CORNER=slow CHECK_SPEF= HANDOFF_DIR=$(HANDOFF_DIR))
+	echo "layout: $(CHECK_DEF)" > $(HANDOFF_DIR)/MANIFEST
+	if [ -f $(SIGNOFF_SPEF) ] && [ $(SIGNOFF_SPEF) -nt $(CHECK_DEF) ]; then \
+	    cp $(SIGNOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN).spef; \
+	    echo "spef: parasitics of the sign-off run ($(SIGNOFF_SPEF))" >> $(HANDOFF_DIR)/MANIFEST; \
+	elif [ -n "$(CHECK_SPEF)" ]; then \
+	    cp $(CHECK_SPEF) $(HANDOFF_DIR)/$(DESIGN).spef; \
+	    echo "spef: extracted from the layout with the platform's rules" >> $(HANDOFF_DIR)/MANIFEST; \
+	else \
+	    echo "spef: none, no parasitics were given" >> $(HANDOFF_DIR)/MANIFEST; \
+	fi
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(CHECK_DIR)/model.sdc
+	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
+	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	        CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_DIR)/model.sdc CHECK_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	        > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	    grep -h '^Corner' $(CHECK_DIR)/logs/handoff_$$corner.log | sed 's/^Corner/liberty: corner/' >> $(HANDOFF_DIR)/MANIFEST; \
+	done
+	if [ -f $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds; \
+	    echo "gds: $(HANDOFF_GDS)" >> $(HANDOFF_DIR)/MANIFEST; \
+	else echo "gds: none, $(HANDOFF_GDS) is missing" >> $(HANDOFF_DIR)/MANIFEST; fi
+	cat $(HANDOFF_DIR)/MANIFEST
+	tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(HANDOFF_DIR) $(DESIGN)
+
+# The bad copy of the views loses the pin p00_req_valid from its abstract.
+handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
+	rm -rf $(CHECK_DIR)/bad/handoff
+	mkdir -p $(CHECK_DIR)/bad/handoff
+	cp $(HANDOFF_DIR)/* $(CHECK_DIR)/bad/handoff/
+	awk '/^ *PIN p00_req_valid$$/ {skip = 1} !skip {print} /^ *END p00_req_valid$$/ {skip = 0}' \
+	    $< > $(CHECK_DIR)/bad/handoff/$(DESIGN).lef
+	if tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(CHECK_DIR)/bad/handoff $(DESIGN) > $(CHECK_DIR)/bad/handoff.log; then \
+	    echo "handoff_check.tcl passed a bad input"; exit 1; fi
+	grep 'FAIL abstract LEF' $(CHECK_DIR)/bad/handoff.log
