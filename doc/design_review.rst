@@ -4,9 +4,10 @@ Mackenzie-BIR design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Findings O1 to O5 concern ordinary operation, L1 to L5 limits,
 errors and mode changes, and B1 to B3 budgets. Findings R1 to R5 come from a
-second reading of the plan and of the interface rules. Every finding below
-held for the plan as first written; the plan and the interface note now carry
-each fix. The last column names the testbench run, protocol model or flow
+second reading of the plan and of the interface rules, M1 to M4 from the
+protocol models and V1 from the testbench. Every finding below held for the
+plan or the interface note as first written; both now carry each fix, but
+where a row says open. The last column names the testbench run, protocol model or flow
 step that covers it.
 
 .. list-table::
@@ -201,3 +202,12 @@ step that covers it.
      - Stated as a limit: the slice invalidates the copies that exist when
        the snoops launch; later unreported copies are ordered by software.
      - protocol model (checks the stated property)
+   * - V1
+     - low
+     - Testbench, broadcast region: a ``RD_SHARED`` of a line owned by host
+       12 snooped hosts 1, 3, 9 and 12, where the outcome table named only
+       the owner. The interface note widened only ``WR_OWN``.
+     - The interface note now widens every snoop of a line in a broadcast
+       region (the owner's snoop of a ``RD_SHARED`` and eviction snoops too),
+       which costs only extra invalidations of unreported copies.
+     - not covered by a directed check yet; listed as open

@@ -246,6 +246,12 @@ Two cases widen the snoops of a ``WR_OWN``, hit or miss:
   see Errors), the region's whole snoop group less the requester is snooped,
   because the line that the bad way held is unknown.
 
+In a region in broadcast mode the same widening applies to every other
+snoop that the bank sends for a line of that region: the owner's snoop of a
+``RD_SHARED`` and the snoops of an eviction also go to the whole group less
+the requester. The extra snoops cost only invalidations of unreported
+copies, never a lost one.
+
 The ownership table's snoop group never removes a recorded sharer from the
 snoops.
 
@@ -407,7 +413,8 @@ and writes to them are ignored. Register accesses have no wait state.
      - WO
      - [7:0] set, [9:8] way, [12:10] bank: that way is written invalid. The
        write goes to a one-entry holding register; a further access to this
-       register gets wait states while a clear is still held.
+       register gets wait states while a clear is still held. The way is
+       free again within 200 cycles, also while the bank is fully loaded.
      - 
    * - 0x800 + 8 r
      - ``OWNER[r].GROUP``
