@@ -18,9 +18,10 @@ mkdir -p "$work/in"
 cd "$work"
 
 # LIBRARIES
-# Slow-corner views, unpacked, with the macros last.
+# Slow-corner views of every threshold voltage that the layout may use
+# (repair takes SLVT cells), unpacked, with the macros last.
 libs=()
-for vt in R L; do
+for vt in R L SL; do
     for group in SEQ INVBUF SIMPLE AO OA; do
         for file in "$lib_dir"/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*; do
             name=$(basename "$file" .gz)

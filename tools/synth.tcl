@@ -32,6 +32,11 @@ set_dont_use {
 }
 set_thread_count $::env(SYNTH_THREADS)
 
+# Each constant output (the zero and opcode bits of the snoop and completion
+# words, ahb_hresp) gets a tie cell of its own, which placement puts beside
+# its pin. One shared tie net ran across the whole die to 177 pins.
+set_tie_cells -per_port
+
 # DESIGN
 read_rtl -top $::env(SYNTH_TOP) -language 1364-2005 {*}$::env(SYNTH_SOURCES)
 
