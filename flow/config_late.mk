@@ -5,7 +5,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # detailed routing.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/save_hook.tcl
+# After global routing the scan enable tree is repaired again (its nets are
+# held by case analysis, so the stage's own repair skips them), and the
+# stage is saved.
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/global_route_hook.tcl
+export SAVE_HOOK_TCL                = $(PROJECT_DIR)/flow/save_hook.tcl
+export SCAN_ENABLE_ROUTE_TCL        = $(PROJECT_DIR)/tools/route_scan_enable.tcl
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -108,7 +108,8 @@ LATE_DIR  = $(BUILD_DIR)/flow
 ORFS_LATE = $(ORFS) RESULTS_DIR=$(LATE_DIR) LOG_DIR=$(LATE_DIR)/logs \
 	REPORTS_DIR=$(LATE_DIR)/reports OBJECTS_DIR=$(LATE_DIR)/objects \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk
-LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.tcl
+LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.tcl \
+	$(PROJECT_DIR)/flow/global_route_hook.tcl $(PROJECT_DIR)/tools/route_scan_enable.tcl
 
 .PHONY: scan cts global-route route equivalence equivalence-route
 

@@ -30,10 +30,13 @@ pdngen
 # strap over a rail of the other net would cut every stack of that rail. Each
 # strap is 0.16 um wide and centred on a rail of its own net (VSS on even,
 # VDD on odd multiples of 0.27 um above the core edge), and the set repeats
-# every 22 rows.
+# every 22 rows. The offset is to the strap's centre: at 0.46 um every strap
+# overlapped the other net's stacks, was cut into floating pieces and
+# removed, and VDD fell apart into a west and an east half, joined by no
+# rail across the central RAMs.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer M8 -width 0.16 -spacing 2.81 -pitch 5.94 -offset 0.46 -starts_with GROUND
+add_pdn_stripe -grid straps -layer M8 -width 0.16 -spacing 2.81 -pitch 5.94 -offset 0.54 -starts_with GROUND
 add_pdn_stripe -grid straps -layer M9 -width 0.8 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch 0.114

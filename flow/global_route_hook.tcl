@@ -1,0 +1,2 @@
+source $::env(SCAN_ENABLE_ROUTE_TCL)
+source $::env(SAVE_HOOK_TCL)
