@@ -47,7 +47,7 @@ done
 remove_ports=()
 if [ "$variant" = scan ]; then
     remove_ports=(--remove-port scan_out)
-    sed -e '/^ *output *\[15:0\] *scan_out *;/d' -e 's/^\( *\)output scan_out\[/\1wire scan_out[/' \
+    sed -e 's/^\( *\)output *\[15:0\] *scan_out *;/\1wire [15:0] scan_out;/' -e 's/^\( *\)output scan_out\[/\1wire scan_out[/' \
         "$netlist" > in/netlist.v
     # A port list keeps the name, so it is dropped from the header too.
     python3 - in/netlist.v <<'EOF'
