@@ -36,8 +36,8 @@ clock_tree_synthesis \
     {*}$::env(CTS_TREE_ARGS)
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin joins the nearest leaf net that descends from its old
-# net through buffers alone (an even number of inverters).
+# Each macro clock pin is clocked beside the nearest leaf net that descends
+# from its old net through buffers alone (an even number of inverters).
 proc clock_root {net} {
     set inversions 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -66,6 +66,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_index 0
 foreach entry $macro_clocks {
     lassign $entry iterm old
     set box [[$iterm getInst] getBBox]
@@ -84,9 +86,31 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    if {$best eq $old} {
+        $iterm connect $old
+        puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$old getName]"
+        continue
+    }
+
+    # A RAM's clock pin loads a net like some 50 flops, which made the leaf
+    # it joined 40 ps late for its own flops. The pin gets a buffer of its
+    # own instead, fed by the leaf's parent beside the leaf buffer, so that
+    # it is clocked at the leaf level.
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    incr macro_index
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_index]
+    set net [odb::dbNet_create $block clknet_macro_$macro_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$leaf_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside [$leaf_buffer getName]"
 }
+global_connect
 
 # PROPAGATED CONSTRAINTS
 # With the tree built, the constraints are read again so the clock is

@@ -33,6 +33,27 @@ if {$total < $chains} {
 # stays short and legalisation puts the buffer in a free site.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
+# A scan output is tied low in the RTL. Once the chain drives its port, the
+# tie cell drives nothing, and it goes with its net, which would otherwise
+# keep the port's name and read as a second driver of the port.
+proc release_tie {net} {
+    if {[llength [$net getBTerms]] != 0} {
+        return
+    }
+    set ties {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![string match TIE* [[$inst getMaster] getName]]} {
+            return
+        }
+        lappend ties $inst
+    }
+    foreach inst $ties {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+}
+
 proc port_buffer {port_name inst_name} {
     upvar block block buffer_master buffer_master
     set bterm [$block findBTerm $port_name]
@@ -42,6 +63,7 @@ proc port_buffer {port_name inst_name} {
     } else {
         if {$old ne "NULL"} {
             $bterm disconnect
+            release_tie $old
         }
         set port_net [odb::dbNet_create $block $port_name]
         if {$port_net eq "NULL"} {
