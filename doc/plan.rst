@@ -190,6 +190,30 @@ table and the payload RAM), with 11,845 um2 of macros. Four banks give 4,096
 table entries per slice and four table accesses per cycle; the latency bound
 and the per-bank throughput figures are unchanged.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 7003c7d (``rtl/``, ``BANKS`` = 4),
+and with it the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Die
+     - 181.87 x 224.64 um, 40,855 um2
+   * - Core
+     - 177.55 x 220.32 um, 39,118 um2, 2.16 um from each die edge
+   * - Starting utilization
+     - 65.5% (cells counted with their scan twins, and macros)
+
+The clock tree, routing and sign-off runs of this netlist called for no RTL
+change: timing closed with the layout (SLVT cells in repair), and the
+testbench's new checks pass on this RTL. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, recorded in
+``runs/`` or the design review.
+
 Floorplan
 ---------
 
@@ -210,26 +234,33 @@ Floorplan
 
 - Banks 0 and 1 stand along the north core edge and banks 2 and 3 along the
   south edge, flush with the edge. Each bank is two columns of two
-  ``fakeram_256x64`` (84 um tall). The left column is mirrored so that both
-  columns' pins face the bank's own 20 um logic channel between them, and the
-  bank logic continues into the central band.
+  ``fakeram_256x64``, 0.576 um apart (12 M4 and 9 M6 tracks), so that the
+  top pin of the lower way can be reached without touching the upper one.
+  The left column is mirrored so that both columns' pins face the bank's own
+  20 um logic channel between them, and the bank logic continues into the
+  central band.
 - Each row keeps a 10 um gap at its centre; 6 um of it is blocked for
   placement, so that the south pins reach the central band.
-- The central band holds the two crossbar sides, the egress, the completion
-  path, the owner unit and both central RAMs. With two rows of 84 um the band
-  is about 23 um high, so the ownership and payload RAMs lie turned by 90
-  degrees, pins down.
+- The central band (47.2 um high) holds the two crossbar sides, the egress,
+  the completion path, the owner unit and both central RAMs, which stand
+  with their pins facing the egress logic between them. The ownership RAM
+  covers most of the band's height, so east-west wires in the band's west
+  half cross it on M6 (see run route_02).
 - Ports 00 to 07 are on the west edge and 08 to 15 on the east edge, north to
-  south in ascending order, each port's four channels together, on M4 and
-  M6. The port logic is left to the placer. Fencing each port's registers
-  into a region of the edge strip pushed their logic into a 12 um column
-  beside the regions at over 90% density, where global routing overflowed
-  by 11,000 tracks (run cts_02). Fencing the port logic as well (found by
-  connection, since flat synthesis leaves logic unnamed) took so much of
-  the strips at 40% density that the banks' overflow logic crowded the
-  rest, and the bank paths lost 65 ps (run cts_04).
+  south in ascending order, each port's four channels together, with the
+  pins alternating between M4 and M6. The south pins lie along their layer
+  (0.2 um long, 0.12 um deep on M4 and 0.16 um on M6, from the layers' width
+  tables), so that the router reaches each by a via from above, clear of the
+  die edge.
+- The port logic is left to the placer. Fencing each port's registers into a
+  region of the edge strip pushed their logic into a 12 um column beside the
+  regions at over 90% density, where global routing overflowed by 11,000
+  tracks (run cts_02). Fencing the port logic as well (found by connection,
+  since flat synthesis leaves logic unnamed) took so much of the strips that
+  the banks' overflow logic crowded the rest, and the bank paths lost 65 ps
+  (run cts_04).
 - The ownership and payload RAMs keep 4 um free of cells beside their pin
-  edges, which face the egress logic between them.
+  edges.
 - Signals route on M2 to M7 (M1 is the cells' pin layer) and power on M8 and
   M9.
 
@@ -245,24 +276,32 @@ Main sizes:
      - 11,845 um2
      - 16 x 16.72 x 42 + 8.93 x 42 + 8.36 x 28
    * - Cell area at the floorplan
-     - 13,728 um2
+     - 13,781 um2
      - synthesized cells, every flop counted as its scan twin
    * - Core
-     - 196.99 x 198.72 um
-     - (13,728 + 11,845) / 0.66 = 38,747 um2, aspect 1.0, on the site and row
-       grid
+     - 177.55 x 220.32 um
+     - (13,781 + 11,845) / 0.66 = 38,827 um2, height 1.24 times the width, on
+       the site and row grid (0.432 um by 2.16 um); starting utilization
+       65.5%
+   * - Die
+     - 181.87 x 224.64 um (40,855 um2)
+     - core and a 2.16 um margin on each side
    * - Bank width
      - 53.44 um
      - 2 x 16.72 + 20 um channel; rows in the channel are 16 um wide inside
        the 2 um halos
    * - Edge strips
-     - about 40 um
-     - (196.99 - 2 x 53.44 - 4 um between banks - 10 um gap) / 2
+     - 30.3 um
+     - (177.55 - 2 x 53.44 - 10 um gap) / 2
+   * - Central band
+     - 47.2 um
+     - 220.32 - 4 x 42 - 2 x 0.576 - 2 x 2 um halos
    * - Longest wire per stage
      - about 200 um
      - corner port to the far bank (S2); centre to the farthest port (S7, S8)
 
-The figures come from run place_04; the outline is fixed at RTL freeze.
+The figures come from run place_08 and the RTL frozen in the RTL freeze
+section below.
 
 Power
 -----

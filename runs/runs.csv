@@ -18,3 +18,8 @@ place_07,placement (port registers and logic fenced),4,88512,14682,39118,,-51.8,
 cts_04,clock tree (port registers and logic fenced),4,,,39118,,-72.8,-20036.5,1.9,4860 tracks beside the regions,not routed,route_02_port_regions.rst
 place_08,placement (no regions; SLVT in repair),4,87263,14434,39118,,31.0,0.0,-5.3,,not routed,route_02_port_regions.rst
 cts_05,clock tree,4,,,39118,,1.7,0.0,10.0,496 tracks over adjusted capacity (all on free tracks),not routed,route_02_port_regions.rst
+route_03a,detailed route,4,,,39118,,,,,496 tracks over the reserve (free tracks),254 markers (south pins; stacked ways),route_03_routed.rst
+route_03b,detailed route,4,,,39118,,,,,,180 markers (south pins),route_03_routed.rst
+route_03c,detailed route,4,101272,,39118,,36.1,0.0,3.7,,118 markers (south pin vias outside the die; constant net),route_03_routed.rst
+route_03d,finished layout (sign-off trial),4,100385,,39118,,37.2,0.0,6.5,467 tracks over the reserve (free tracks),0,route_03_routed.rst
+route_03e,finished layout,4,100557,,39118,,28.8,0.0,9.4,552 tracks over the reserve (free tracks),0,route_03_routed.rst
