@@ -3,6 +3,26 @@
 # Hold waits for the clock tree. The cell bars live in the session only, so
 # they are set again here.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# PORT BUFFERS
+# Every signal port keeps the buffer that the flow gave it. Repair removed
+# the one of p00_cpl_ready to win a few picoseconds, which left the port
+# driving logic directly.
+set block [ord::get_db_block]
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Place repair: $kept port buffers kept"
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
