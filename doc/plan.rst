@@ -303,9 +303,82 @@ Main sizes:
 The figures come from run place_08 and the RTL frozen in the RTL freeze
 section below.
 
-Power
------
+Power grid
+----------
 
-Power straps are on M8 and M9 only, with via stacks down to the M1 and M2
-rails and onto each macro's M4 power pins. The static IR-drop limit is 3% per
-rail, with 2 mW per sharer-table macro and 1 mW per other macro.
+The static IR-drop limit is 3% of the supply per rail (21 mV at the
+typical 0.7 V), with 2 mW added to every sharer-table macro and 1 mW to the
+ownership and payload RAMs on top of their Liberty power.
+
+The grid uses M1 and M2 rails, M8 and M9 straps, and via stacks, so M3 to
+M7 carry no supply wires:
+
+- M9 straps are 0.8 um wide, one of each net every 5.4 um. A two-cut stack
+  of least-width metal joins each M2 rail to every M9 strap of its net that
+  crosses it.
+- M8 straps are 0.16 um wide, one of each net every 5.94 um (22 rows),
+  centred on a rail of their own net, from a second pass of the grid
+  generator.
+- Each macro's M4 supply stripes get a stack from every M9 strap of their
+  net that crosses them.
+
+The block sits in the switch die under the flip-chip bump array, so the
+supplies come in at the bumps, not along every strap. We take 45 um
+between bumps of one rail, with the VSS bumps offset by half a pitch in
+both directions, so that neighbouring bumps are 31.8 um apart and alternate
+between the rails. Each bump has a 16 um landing pad. The block's centre is
+placed midway between a VDD and a VSS bump, which puts 20 bumps of each rail
+over the 181.9 x 224.6 um die. A bump feeds the M9 straps of its net under
+its pad (three of them), each at three points 6 um apart. With about 107 mW
+in the block each bump carries about 8 mA. The points go into the sign-off
+configuration as ``[power] sources``, written by ``flow/bump_sources.py``
+from the floorplan DEF.
+
+Before routing, the drop was estimated with OpenROAD's
+``analyze_power_grid`` on the placed layout: placement-estimated
+parasitics, the workload's pin activity from a sign-off power run, the
+typical corner, layer resistance from the kit's extraction rules (M9 0.36
+ohm per square) and 17.2, 11.8, 8.2 and 6.3 ohm per cut on V1 to V3, V4 and
+V5, V6 and V7, and V8. Cells and macros came to 73 mW, plus 34 mW for the
+added macro power.
+
+.. list-table:: Estimated worst static drop on the placed layout, bumps as above
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Where
+   * - M8 from a second generator pass, offset 0.46 um
+     - 104 mV, 14.9%
+     - 106 mV, 15.1%
+     - macros between bump columns; cells up to 45 mV
+   * - the same, offset 0.54 um (the grid in use)
+     - 65 mV, 9.3%
+     - 66 mV, 9.4%
+     - payload RAM, bank macros; cells up to 33 mV
+   * - M8 drawn by script every 1.08 um, seven-cut payload stacks
+     - 14 mV, 2.0%
+     - 11 mV, 1.6%
+     - payload RAM; bank macros 9 mV, cells 6 mV
+
+The grid generator keeps its own M8 straps off the macros and cuts them at
+every stack of its first pass, so 80% of the M8 length is dropped even at
+the corrected offset, and most M9 straps are joined to the others only
+through the rails. The straps under no bump, and the macros under them,
+hang from distant bumps. The grid in use therefore misses the limit; the
+sign-off figure on the routed layout is in run signoff_01.
+
+A grid with M8 straps drawn by script (0.15 um wide, one of each net every
+four rows, centred between two rails, seven-cut vias to every M9 strap of
+their net) met the limit in the estimate, but its routed layout (run
+route_04, which also tried a 20 ps tree skew bound) had 2,314 router DRC
+markers, all on V8 (2,194 cut spacing, 120 cut shorts), where only its own
+vias and the stacks have cuts. It is not in the flow.
+
+Open points:
+
+- The static drop misses 3% with the grid in use. The drawn M8 straps need
+  vias that keep the V8 cut rules.
+- The drop depends on where the bump array falls on the block. Macros
+  under no bump column are the first to suffer.
