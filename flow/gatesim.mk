@@ -9,7 +9,7 @@ endif
 GATESIM_DIR    = $(BUILD_DIR)/gatesim
 GATESIM_RUN    = $(PROJECT_DIR)/tools/gatesim.sh
 GATESIM_SEED  ?= 1
-GATE_HELPER    = python3 $(PROJECT_DIR)/tb/gate/gate_netlist.py
+GATE_SCRIPT    = python3 $(PROJECT_DIR)/tb/gate/gate_netlist.py
 SCAN_DEF      ?= $(BUILD_DIR)/scan/$(DESIGN).def
 SCAN_NETLIST  ?= $(GATESIM_DIR)/netlist/$(DESIGN)_scan.v
 RESET_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
@@ -38,7 +38,7 @@ scan-shift: $(SCAN_NETLIST)
 # the chain trace and the simulation must report the fault.
 scan-shift-bad: $(SCAN_NETLIST)
 	mkdir -p $(GATESIM_DIR)/scan-shift-bad
-	$(GATE_HELPER) break-chain --chains 0 1 --out $(GATESIM_DIR)/scan-shift-bad/$(DESIGN)_broken.v $<
+	$(GATE_SCRIPT) break-chain --chains 0 1 --out $(GATESIM_DIR)/scan-shift-bad/$(DESIGN)_broken.v $<
 	$(GATESIM_RUN) scan $(GATESIM_DIR)/scan-shift-bad/$(DESIGN)_broken.v $(GATESIM_DIR)/scan-shift-bad \
 	    $(GATESIM_SEED); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "scan shift did not find the broken chain (exit $$status)"; exit 1; fi
@@ -55,7 +55,7 @@ reset-x: $(RESET_NETLIST)
 # its reset logic, so it stays X from the start and the run must fail.
 reset-x-bad: $(RESET_NETLIST)
 	mkdir -p $(GATESIM_DIR)/reset-x-bad
-	$(GATE_HELPER) break-reset --port $(BROKEN_RESET_PORT) --out $(GATESIM_DIR)/reset-x-bad/$(DESIGN)_broken.v $<
+	$(GATE_SCRIPT) break-reset --port $(BROKEN_RESET_PORT) --out $(GATESIM_DIR)/reset-x-bad/$(DESIGN)_broken.v $<
 	$(GATESIM_RUN) reset $(GATESIM_DIR)/reset-x-bad/$(DESIGN)_broken.v $(GATESIM_DIR)/reset-x-bad \
 	    $(GATESIM_SEED); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "the reset check did not find the register left without reset (exit $$status)"; exit 1; fi

@@ -71,8 +71,9 @@ Result (route_03e)
      - equivalent (routed with scan_en held low, scan outputs left out)
 
 The whole flow from synthesis to GDS takes about 13 minutes on 8 threads;
-detailed routing itself about 40 seconds. The sign-off run of the same
-layout is recorded in ``runs/signoff_01.rst``.
+detailed routing itself about 40 seconds. A sign-off trial of this layout
+found two more faults, mended in run route_05, whose full sign-off run is
+recorded in ``runs/signoff_01.rst``.
 
 Open
 ----
