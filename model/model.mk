@@ -81,3 +81,11 @@ model-mutants: | model-tool
 	  fi; \
 	done; \
 	exit $$status
+
+# THROUGHPUT MODEL
+# Least used bank under saturating load spread over every bank, for the
+# ingress arrangements of the plan's throughput section.
+.PHONY: throughput-model
+throughput-model:
+	mkdir -p $(MODEL_OUT)
+	python3 $(MODEL_SRC)/throughput.py | tee $(MODEL_OUT)/throughput.txt
