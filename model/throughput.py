@@ -33,6 +33,7 @@ def run(queue, window, side_depth, per_bank, seed, banks, cycles, warmup, update
     next_side = [0] * banks
     updates = [[] for _ in range(banks)]
     accesses = [0] * banks
+    idle = {"behind a head": 0, "in the crossbar stage": 0, "none buffered": 0}
 
     def candidate(port, bank):
         if per_bank:
@@ -45,6 +46,7 @@ def run(queue, window, side_depth, per_bank, seed, banks, cycles, warmup, update
     for cycle in range(warmup + cycles):
         if cycle == warmup:
             accesses = [0] * banks
+            idle = dict.fromkeys(idle, 0)
 
         # crossbar grants from registered state
         grants = [[None] * banks for _ in range(2)]
@@ -74,6 +76,13 @@ def run(queue, window, side_depth, per_bank, seed, banks, cycles, warmup, update
             elif west or east:
                 side = 0 if west else 1
             else:
+                if cycle >= warmup:
+                    if any(grants[side][bank] is not None for side in range(2)):
+                        idle["in the crossbar stage"] += 1
+                    elif any(bank in (q if not per_bank else [b for b in range(banks) if q[b]]) for q in queues):
+                        idle["behind a head"] += 1
+                    else:
+                        idle["none buffered"] += 1
                 continue
             side_fifo[side][bank] -= 1
             popped[side][bank] = 1
@@ -110,17 +119,18 @@ def run(queue, window, side_depth, per_bank, seed, banks, cycles, warmup, update
             else:
                 ready[port] = len(queues[port]) < queue
 
-    return [count / cycles for count in accesses]
+    return [count / cycles for count in accesses], idle
 
 
 ARRANGEMENTS = [
     ("present: two-entry queue, head only, two-entry side FIFOs", dict(queue=2, window=1, side_depth=2, per_bank=False)),
     ("crossbar sees both entries of the two-entry queue", dict(queue=2, window=2, side_depth=2, per_bank=False)),
     ("both entries seen, four-entry side FIFOs", dict(queue=2, window=2, side_depth=4, per_bank=False)),
-    ("two-entry queue per port and bank", dict(queue=2, window=1, side_depth=4, per_bank=True)),
+    ("two-entry queue per port and bank, four-entry side FIFOs", dict(queue=2, window=1, side_depth=4, per_bank=True)),
     ("head only, eight-entry side FIFOs", dict(queue=2, window=1, side_depth=8, per_bank=False)),
     ("four-entry queue, all seen, four-entry side FIFOs", dict(queue=4, window=4, side_depth=4, per_bank=False)),
-    ("six-entry queue, all seen, six-entry side FIFOs", dict(queue=6, window=6, side_depth=6, per_bank=False)),
+    ("eight-entry queue, all seen, two-entry side FIFOs", dict(queue=8, window=8, side_depth=2, per_bank=False)),
+    ("ten-entry queue, all seen, two-entry side FIFOs", dict(queue=10, window=10, side_depth=2, per_bank=False)),
     ("eight-entry queue, all seen, eight-entry side FIFOs", dict(queue=8, window=8, side_depth=8, per_bank=False)),
 ]
 
@@ -129,23 +139,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", type=int, default=20)
     parser.add_argument("--cycles", type=int, default=1500)
-    parser.add_argument("--warmup", type=int, default=400)
+    parser.add_argument("--warmup", type=int, default=10000)
     parser.add_argument("--banks", type=int, default=4)
     parser.add_argument("--update-share", type=float, default=0.9)
     args = parser.parse_args()
 
-    print("arrangement | buffered requests | lowest bank: mean, 5th lowest, lowest of %d windows" % args.seeds)
+    print("arrangement | buffered requests | lowest bank: mean, 5th lowest, lowest of %d windows,"
+          " windows below 0.98 | idle cycles: behind a head, in the crossbar stage, none buffered" % args.seeds)
     for name, settings in ARRANGEMENTS:
         lowest = []
+        causes = {}
         for seed in range(args.seeds):
-            rates = run(seed=300 + seed, banks=args.banks, cycles=args.cycles, warmup=args.warmup,
-                        update_share=args.update_share, **settings)
+            rates, idle = run(seed=300 + seed, banks=args.banks, cycles=args.cycles, warmup=args.warmup,
+                              update_share=args.update_share, **settings)
             lowest.append(min(rates))
+            for cause, count in idle.items():
+                causes[cause] = causes.get(cause, 0) + count
         lowest.sort()
+        total = max(1, sum(causes.values()))
+        shares = " ".join("%.0f%%" % (100.0 * count / total) for count in causes.values())
         per_port = settings["queue"] * (args.banks if settings["per_bank"] else 1)
         buffered = PORTS * per_port + 2 * args.banks * settings["side_depth"]
-        print("%s | %d | %.3f %.3f %.3f" % (name, buffered, sum(lowest) / len(lowest),
-                                             lowest[min(4, len(lowest) - 1)], lowest[0]))
+        below = sum(1 for rate in lowest if rate < 0.98)
+        print("%s | %d | %.3f %.3f %.3f %d | %s" % (name, buffered, sum(lowest) / len(lowest),
+                                                   lowest[min(4, len(lowest) - 1)], lowest[0], below, shares))
 
 
 if __name__ == "__main__":
