@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Findings O1 to O5 concern ordinary operation, L1 to L5 limits,
 errors and mode changes, and B1 to B3 budgets. Findings R1 to R5 come from a
 second reading of the plan and of the interface rules, M1 to M4 from the
-protocol models and V1 from the testbench. Every finding below held for the
+protocol models and V1 from the testbench. T1 to T7 come from a separate
+reading of the plan's throughput section and its model, against the
+requirements only. Every finding below held for the
 plan or the interface note as first written; both now carry each fix, but
 where a row says open. The last column names the testbench run, protocol model or flow
 step that covers it.
@@ -166,9 +168,9 @@ step that covers it.
        head of each port's two-entry queue, so a bank idles while the ports'
        heads wait for other banks: the least used bank made 0.89 table
        accesses per cycle in a trial workload, against 0.98 required.
-     - Open. Candidates are per-bank request queues at the ingress or a
-       crossbar that sees more than one entry per port. The interface note
-       states the limit.
+     - Open. The plan's throughput section shows that no arrangement of
+       ingress and side FIFOs that fits the frozen core reaches 0.98 with
+       random draws (T1 to T7). The interface note states the limit.
      - run ``workload`` measures the bank with each port kept to one bank,
        so it does not show this case; listed as open
    * - M1
@@ -211,3 +213,60 @@ step that covers it.
        region (the owner's snoop of a ``RD_SHARED`` and eviction snoops too),
        which costs only extra invalidations of unreported copies.
      - not covered by a directed check yet; listed as open
+   * - T1
+     - high
+     - Throughput section: the figure depends on what "spread over all
+       banks" means. With independent random draws a bank gets about 790
+       requests in a 1,500-cycle window, with a spread of 24, more than the
+       0.02 margin. Traffic that visits every bank once in four requests of
+       a port gives the present design about 0.99.
+     - The plan states the traffic, its warm-up and window. The random-draw
+       criterion measures buffering rather than the bank, and is listed as
+       open with R6.
+     - workload run (random draws); throughput model
+   * - T2
+     - high
+     - The model's 400 cycles of load before each window flattered the large
+       buffers: eight visible entries with eight-entry side FIFOs gave 0.988
+       after 400 cycles and 0.967 after 12,000.
+     - The model now loads for 10,000 cycles, and the table was recomputed.
+       No arrangement reaches 0.98 in steady state.
+     - throughput model
+   * - T3
+     - medium
+     - The 3/(N+3) idle bound of the first text is a long-run figure for one
+       bank with random service times, not the least of four banks in one
+       window, and its match with the model was a coincidence.
+     - The section now gives the arrival spread in one window and the
+       model's causes of idle cycles instead.
+     - throughput model
+   * - T4
+     - medium
+     - The cause named first ("no buffered request for the bank") explains
+       1% of the present design's idle cycles. 54% wait behind another
+       bank's head and 45% are a request still in the crossbar stage.
+     - The section names both causes, and the model counts them.
+     - throughput model
+   * - T5
+     - medium
+     - The model leaves out the scheduler's replay and completion slots,
+       clear-busy writes and waits for a tracker. Limiting issue to four
+       lookups in five cycles gave 0.888.
+     - Stated in the section as left out. Each can only lower the figures.
+     - not modelled; listed
+   * - T6
+     - medium
+     - The costed arrangement was not the cheapest of its kind (ten visible
+       entries with two-entry side FIFOs hold fewer requests for a higher
+       figure), and two table rows were mislabelled.
+     - Table corrected and extended. The cost now names the utilization
+       that would follow, about 82% of the frozen core.
+     - throughput model
+   * - T7
+     - low
+     - A pass or fail on one window of one seed is a coin toss near the
+       limit.
+     - The workload run keeps its one window. The model's figures are over
+       20 windows. A criterion over several windows is for the requirements
+       to set.
+     - listed

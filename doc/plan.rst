@@ -143,74 +143,91 @@ Throughput under spread traffic
 -------------------------------
 
 A bank makes one table access a cycle while requests for it reach it. With
-every port sending to every bank at random, the testbench's saturating
-window measured 0.893 accesses per cycle at the least used bank (workload
-run, seed 1), against the 0.98 that the workload run requires. The cause is
-the supply of requests, not the bank.
+every port sending each request to a bank drawn at random, the testbench's
+saturating window measured 0.893 accesses per cycle at the least used bank
+(workload run, seed 1), against the 0.98 that the workload run requires.
+The cause is the supply of requests, not the bank.
 
 Under saturating load every port's queue is full, so the slice holds a fixed
 number of requests, and each one that a bank takes is replaced by a request
-to a bank drawn at random. A bank idles in every cycle in which none of the
-buffered requests is for it. If every buffered request were visible to its
-bank, the occupancies of the four banks would be spread evenly over all
-ways of sharing the buffer, and a bank would find none of N requests with
-probability 3/(N+3). The head-only queue makes this worse, because a request
-behind a head for another bank is not seen at all.
+to a bank drawn at random. A bank idles in every cycle in which no buffered
+request for it can be granted. In the present design that happens for two
+reasons about equally often: the bank's requests wait behind heads for other
+banks, or the only request for it is at a head and still in the crossbar
+stage. With random draws the number of requests for one bank in a
+1,500-cycle window also varies by about 24 around 790, which is 0.03
+accesses per cycle and more than the margin to 0.98. The least of four
+banks in one window is pulled lower still. Traffic that visits every bank
+once in every four requests of a port (a line-address stride that rotates
+the hash) gives the present design about 0.99.
 
 ``model/throughput.py`` is a cycle model of the ingress queues, the crossbar
 credits, the side FIFOs and the bank's lookups and updates (nine requests in
 ten take a second access, an update three cycles after the lookup). Each
-arrangement ran 20 windows of 1,500 cycles after 400 cycles of load. It
-gives the present design 0.893, as the RTL does.
+arrangement ran 20 windows of 1,500 cycles after 10,000 cycles of load, so
+that the larger buffers are in steady state. The model leaves out the
+scheduler's replay and completion slots, clear-busy writes and waits for a
+tracker, each of which can only lower the figures. It gives the present
+design 0.890 on average with a lowest window of 0.830, and the RTL's one
+window (0.893) lies in that spread.
 
-.. list-table:: Least used bank, accesses per cycle, model run of commit fd7c1bd
+.. list-table:: Least used bank, random draws, model run of commit ae2edcf
    :header-rows: 1
 
    * - Ingress arrangement
      - Requests held
      - Mean
-     - Fifth lowest of 20
+     - Windows below 0.98
    * - Present: two-entry queue, head only, two-entry side FIFOs
      - 48
-     - 0.893
-     - 0.873
+     - 0.890
+     - 20 of 20
    * - Crossbar sees both entries of each queue
      - 48
-     - 0.935
-     - 0.917
+     - 0.915
+     - 20 of 20
    * - Both entries seen, four-entry side FIFOs
      - 64
-     - 0.950
-     - 0.929
-   * - Two-entry queue per port and bank (one ``req_ready`` for all)
+     - 0.928
+     - 20 of 20
+   * - Two-entry queue per port and bank (one ``req_ready`` for all), four-entry side FIFOs
      - 160
-     - 0.944
-     - 0.934
+     - 0.938
+     - 20 of 20
    * - Head only, eight-entry side FIFOs
      - 96
-     - 0.933
-     - 0.923
+     - 0.935
+     - 20 of 20
    * - Four-entry queues, every entry seen, four-entry side FIFOs
      - 96
-     - 0.962
-     - 0.951
+     - 0.958
+     - 16 of 20
+   * - Eight-entry queues, every entry seen, two-entry side FIFOs
+     - 144
+     - 0.960
+     - 15 of 20
+   * - Ten-entry queues, every entry seen, two-entry side FIFOs
+     - 176
+     - 0.964
+     - 10 of 20
    * - Eight-entry queues, every entry seen, eight-entry side FIFOs
      - 192
-     - 0.988
-     - 0.978
+     - 0.972
+     - 11 of 20
 
 Per-bank queues at the ingress help less than their size suggests, since a
 port's single ``req_ready`` must fall as soon as any of its bank queues is
 full, and ``req_ready`` is registered (the request inputs arrive 500 ps into
-the cycle). Only the last arrangement reaches 0.98 on average, and a fifth
-of its windows still fall below. It holds 144 more requests than the
-present design, about 9,300 more scan flops with their enables, and a
-64-way choice per bank and side in the crossbar stage, some 4,000 um2 on a
-layout that is at 72% of the frozen core after routing. We therefore keep
-the present ingress. The workload run reports the spread-traffic figure and
-fails on it, and review finding R6 stays open with this bound as its cause.
-When every port sends to its own bank, as in the workload run's further
-phase, each bank reaches 1.000.
+the cycle). Seeing both entries of the present queue costs no flops and is
+the best small step (0.915, about 0.92 with one grant per port and cycle),
+but no arrangement reaches 0.98 in steady state. Ten-entry queues already
+add about 8,300 flops with their enables and a 40-way choice per bank and
+side in the crossbar stage, some 4,000 um2, which would take the routed
+layout from 72% to about 82% of the frozen core, most of it in the edge
+strips beside the ports. We therefore keep the present ingress. The workload
+run reports the random-draw figure and fails on it, and review finding R6
+stays open with this bound as its cause. When every port sends to its own
+bank, as in the workload run's further phase, each bank reaches 1.000.
 
 Bank hash
 ---------
