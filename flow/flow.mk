@@ -128,7 +128,7 @@ $(BUILD_DIR)/scan/$(DESIGN).def: $(BUILD_DIR)/place/$(DESIGN).def $(STAMPS)/scan
 # CLOCK TREE
 cts: $(BUILD_DIR)/cts/$(DESIGN).def
 
-$(eval $(call content_stamp,cts,$(PROJECT_DIR)/flow/cts.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,cts,$(PROJECT_DIR)/flow/cts.tcl $(FUNC_SDC) $(PROJECT_DIR)/tools/tools.mk))
 $(BUILD_DIR)/cts/$(DESIGN).def: $(BUILD_DIR)/scan/$(DESIGN).def $(STAMPS)/cts.sha
 	mkdir -p $(@D)
 	$(ORFS_LATE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
