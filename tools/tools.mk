@@ -13,9 +13,12 @@ SIM_EXE   ?= poppy
 EQUIV_EXE ?= eqcheck
 
 # CLOCK TREE
-# The tree builder trades skew for data slack unless a limit is given. 30 ps
-# is the port-register skew that sign-off allows on this kit.
-CTS_TREE_ARGS = -max_skew 30
+# The tree builder trades skew for data slack unless a limit is given. At
+# -max_skew 30 it left the clock-gate branches 25 to 30 ps behind the plain
+# leaves, and the port registers 36 ps apart after routing. Any limit below
+# 30 gives the same tree here (24 ps at the tree stage), which routing
+# widens to about 28 ps at the port registers.
+CTS_TREE_ARGS = -max_skew 20
 
 # Equivalence job writer and runner, called by flow/flow.mk.
 EQUIV_RUN = $(PROJECT_DIR)/tools/eqcheck.sh
