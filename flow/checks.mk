@@ -56,8 +56,8 @@ check-vt-bad: $(CHECK_DEF)
 # Insertion delay and skew of the first and last registers of the host
 # channels and AHB-Lite, one session a corner. Port budgets count from the
 # mean arrival at these registers, so their spread widens the window of
-# every port. It is held to the 30 ps that the clock tree is built to
-# (CTS_TREE_ARGS).
+# every port. It is held to 30 ps, with the tree built to a tighter limit
+# (CTS_TREE_ARGS) because routing widens it.
 # The bad run takes one of them off the tree, and it must show up as the
 # earliest register.
 port-skew: $(CHECK_DEF) $(CHECK_SPEF)
