@@ -25,3 +25,4 @@ route_03d,finished layout (sign-off trial),4,100385,,39118,,37.2,0.0,6.5,467 tra
 route_03e,finished layout,4,100557,,39118,,28.8,0.0,9.4,552 tracks over the reserve (free tracks),0,route_03_routed.rst
 route_04,finished layout (trial: M8 drawn by script; tree skew bound 20 ps),4,100895,,39118,,30.5,0.0,2.6,467 tracks over the reserve (free tracks),2314 markers (all V8),signoff_01.rst
 route_05,finished layout (port buffers kept; scan enable tree raised),4,101864,,39118,,17.2,0.0,6.8,469 tracks over the reserve (free tracks),0,signoff_01.rst
+cts_02,finished layout (trial: tree skew limit 20 ps),4,100472,,39118,72,33.7,0.0,8.5,475 tracks over the reserve (free tracks),0,cts_02_skew_limit.rst
