@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl)
 PLACE_SCRIPTS     = $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/tools/place_scan_enable.tcl
 
-.PHONY: synth floorplan place picture layout-picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -81,13 +81,6 @@ $(BUILD_DIR)/picture/$(DESIGN).png: $(BUILD_DIR)/place/$(DESIGN).def $(STAMPS)/p
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	    RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    PICTURE_DEF=$< PICTURE_PNG=$@
-
-# README PICTURE
-# The small picture that the README shows, made from the placed DEF.
-layout-picture: $(BUILD_DIR)/place/$(DESIGN).def $(PROJECT_DIR)/flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
-	    RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=layout_picture \
-	    PICTURE_DEF=$< PICTURE_PNG=$(PROJECT_DIR)/doc/layout.png PICTURE_WIDTH=720
 
 # FLOORPLAN CHECK
 # The second target breaks a copy of the placed design and must see the
@@ -208,3 +201,24 @@ equivalence-bad: $(BUILD_DIR)/synth/$(DESIGN).v
 	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v $(BUILD_DIR)/equivalence/bad; \
 	    status=$$?; grep -h 'Verdict' $(BUILD_DIR)/equivalence/bad/run.log; \
 	    if [ $$status -ne 1 ]; then echo "the broken netlist was not found different"; exit 1; fi
+
+# UNIT PICTURE
+# The routed layout with its standard cells coloured by unit and its macros
+# named. PICTURE_DEF names another layout, PICTURE_RUN the run it comes from.
+# The second target redraws the README's picture, which must name its run.
+.PHONY: unit-picture layout-picture
+PYTHON_EXE  ?= python3
+PICTURE_DEF ?= $(LATE_DIR)/6_final.def
+PICTURE_RUN ?=
+UNIT_PICTURE = $(PYTHON_EXE) $(PROJECT_DIR)/flow/unit_picture.py \
+	--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef) --run "$(PICTURE_RUN)"
+
+unit-picture: $(BUILD_DIR)/picture/$(DESIGN)_units.png
+
+$(BUILD_DIR)/picture/$(DESIGN)_units.png: $(PICTURE_DEF) $(PROJECT_DIR)/flow/unit_picture.py
+	mkdir -p $(@D)
+	$(UNIT_PICTURE) $(PICTURE_DEF) $@
+
+layout-picture: $(PICTURE_DEF) $(PROJECT_DIR)/flow/unit_picture.py
+	@test -n "$(PICTURE_RUN)" || { echo "layout-picture: set PICTURE_RUN to the run of $(PICTURE_DEF)"; exit 1; }
+	$(UNIT_PICTURE) $(PICTURE_DEF) $(PROJECT_DIR)/doc/layout.png
