@@ -94,12 +94,14 @@ bank-slack-bad: $(CHECK_DEF)
 	    CHECK_SPEF= BANK_REPORT=$(CHECK_DIR)/bad/bank_slack.rst)
 
 # HAND-OFF VIEWS
-# Abstract LEF, netlist, SDC and pin order come from one session, and a
-# Liberty model from each corner's own session, with an SDC that leaves the
-# port drivers to the integrator. The SPEF is the sign-off run's where that
-# run is newer than the layout, else the one extracted here.
+# Abstract LEF, netlist and pin order come from one session, the SDC of each
+# mode and the Liberty model of each corner from sessions of their own. The
+# models are written from an SDC that leaves the port drivers to the
+# integrator. The SPEF is the sign-off run's where that run is newer than
+# the layout, else the one extracted here.
 HANDOFF_GDS  ?= $(LATE_DIR)/6_final.gds
 SIGNOFF_SPEF ?= $(BUILD_DIR)/signoff/full/parasitics/SS.spef
+MODEL_SDC     = $(CHECK_DIR)/model.sdc
 
 handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	rm -rf $(HANDOFF_DIR)
@@ -115,10 +117,17 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	else \
 	    echo "spef: none, no parasitics were given" >> $(HANDOFF_DIR)/MANIFEST; \
 	fi
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(CHECK_DIR)/model.sdc
+	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for mode in func shift; do \
+	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	        CHECK_CORNER=slow CHECK_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc CHECK_SPEF=$$spef \
+	        HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \
+	        > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/handoff_$$mode.log; exit 1; }; \
+	    echo "sdc: mode $$mode, written from constraints/$$mode.sdc at the slow corner" >> $(HANDOFF_DIR)/MANIFEST; \
+	done
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(MODEL_SDC)
 	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
 	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	        CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_DIR)/model.sdc CHECK_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	        CHECK_CORNER=$$corner CHECK_SDC=$(MODEL_SDC) CHECK_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
 	        > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	    grep -h '^Corner' $(CHECK_DIR)/logs/handoff_$$corner.log | sed 's/^Corner/liberty: corner/' >> $(HANDOFF_DIR)/MANIFEST; \
 	done

@@ -59,7 +59,7 @@ proc compare {view names} {
 }
 
 # VIEWS
-foreach suffix {.lef .sdc .pins.csv .spef _slow.lib _fast.lib .gds} {
+foreach suffix {.lef _func.sdc _shift.sdc .pins.csv .spef _slow.lib _fast.lib .gds} {
     if {![file exists $base$suffix] || [file size $base$suffix] == 0} {
         result 0 $design$suffix "missing or empty"
     }
@@ -95,6 +95,23 @@ foreach corner {slow fast} {
     set text [read_text ${base}_$corner.lib]
     result [regexp "cell \\(\"?$design\"?\\)" $text] "Liberty $corner" "cell $design"
     compare "Liberty $corner" [lmap {match name} [regexp -all -inline -line {^\s*pin\("?([^")]+)"?\)} $text] {set name}]
+}
+
+# Each mode's SDC clocks clk and names no port that the netlist lacks.
+foreach mode {func shift} {
+    if {![file exists ${base}_$mode.sdc]} continue
+    set text [read_text ${base}_$mode.sdc]
+    result [regexp -line {^create_clock -name clk .*\[get_ports \{clk\}\]$} $text] "SDC $mode" "clock clk"
+    set unknown {}
+    foreach {match list} [regexp -all -inline {get_ports \{([^\}]*)\}} $text] {
+        foreach name $list {
+            if {[lsearch -sorted -exact $ports $name] < 0} {
+                lappend unknown $name
+            }
+        }
+    }
+    set unknown [lsort -unique $unknown]
+    result [expr {![llength $unknown]}] "SDC $mode" "ports unknown to the netlist: [llength $unknown] ([lrange $unknown 0 4])"
 }
 
 # The SPEF names its ports through the name map.

@@ -4,11 +4,33 @@ set out $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
-# Every metal layer that the block uses is blocked over the whole outline.
-write_abstract_lef -bloat_occupied_layers $out.lef
+# ABSTRACT
+# The writer blocks every layer in use over the whole outline, the Vt
+# implants and M9 among them. Its obstructions are replaced by the outline on
+# M1 to M8 alone: M9 carries only the supply pins, where the top's straps
+# land, and M8 holds the block's own straps.
+write_abstract_lef -bloat_occupied_layers $out.lef.tmp
+set channel [open $out.lef.tmp]
+set text [read $channel]
+close $channel
+file delete $out.lef.tmp
 
-# Fill, decap and tap cells carry no logic and stay out of the netlist.
+set die [$block getDieArea]
+set outline [format "%g %g %g %g" 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+set obstructions "  OBS\n"
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+    append obstructions "    LAYER $layer ;\n     RECT  $outline ;\n"
+}
+append obstructions "  END\n"
+if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
+    error "handoff: the abstract has no obstruction section"
+}
+set channel [open $out.lef w]
+puts -nonewline $channel $text
+close $channel
+
+# NETLIST
+# Fill, decap and tap cells carry no logic and stay out of it.
 set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
     set type [[[ord::get_db] findMaster $master] getType]
@@ -17,13 +39,11 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
     }
 }
 write_verilog -remove_cells $physical $out.v
-write_sdc $out.sdc
 
 # PIN ORDER
 # Each signal pin's side, layer and centre. The order counts along its edge
 # from the north end on the west and east edges and from the west end on
 # the south and north edges.
-set die [$block getDieArea]
 set pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
