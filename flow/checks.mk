@@ -29,7 +29,7 @@ if $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3) 
 	grep -h -E '^(FAIL|Error)' $(CHECK_DIR)/logs/$(2).log
 endef
 
-.PHONY: parasitics check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad
+.PHONY: parasitics check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad
 
 # PARASITICS
 parasitics: $(CHECK_DIR)/$(DESIGN).spef
@@ -103,9 +103,27 @@ HANDOFF_GDS  ?= $(LATE_DIR)/6_final.gds
 SIGNOFF_SPEF ?= $(BUILD_DIR)/signoff/full/parasitics/SS.spef
 MODEL_SDC     = $(CHECK_DIR)/model.sdc
 
+# PORT TIMING OF THE VIEWS
+# Each corner's Liberty, read with the abstract into a top that places one
+# instance, must give every port the setup, hold and clock-to-output that
+# flat timing of the routed block gives. A model may take a sixth of the
+# clock uncertainty of the check that its figure feeds: 5 ps of the 30 ps
+# for setup and the late clock-to-output, 1.3 ps of the 8 ps for hold and
+# the early clock-to-output.
+LATE_TOLERANCE_PS  = 5
+EARLY_TOLERANCE_PS = 1.3
+TIMING_DIR = $(CHECK_DIR)/port_timing
+
+# One session: source (layout or model), corner, report, further variables.
+define timing_session
+$(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=port_timing_$(1)_$(2) \
+	        TIMING_SOURCE=$(1) CHECK_CORNER=$(2) TIMING_REPORT=$(3) CHECK_SDC=$(MODEL_SDC) $(4) > /dev/null 2>&1 \
+	        || { tail -15 $(CHECK_DIR)/logs/port_timing_$(1)_$(2).log; exit 1; }
+endef
+
 handoff: $(CHECK_DEF) $(CHECK_SPEF)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(TIMING_DIR)
+	mkdir -p $(HANDOFF_DIR) $(TIMING_DIR) $(REPORT_DIR)
 	$(call check_session,handoff_views.tcl,handoff_views,CHECK_CORNER=slow CHECK_SPEF= HANDOFF_DIR=$(HANDOFF_DIR))
 	echo "layout: $(CHECK_DEF)" > $(HANDOFF_DIR)/MANIFEST
 	if [ -f $(SIGNOFF_SPEF) ] && [ $(SIGNOFF_SPEF) -nt $(CHECK_DEF) ]; then \
@@ -136,6 +154,13 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	else echo "gds: none, $(HANDOFF_GDS) is missing" >> $(HANDOFF_DIR)/MANIFEST; fi
 	cat $(HANDOFF_DIR)/MANIFEST
 	tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(HANDOFF_DIR) $(DESIGN)
+	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
+	    $(call timing_session,layout,$$corner,$(TIMING_DIR)/layout_$$corner.txt,CHECK_SPEF=$$spef); \
+	    $(call timing_session,model,$$corner,$(TIMING_DIR)/model_$$corner.txt,HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TIMING_DIR)); \
+	done
+	tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) \
+	    $(TIMING_DIR)/layout_slow.txt $(TIMING_DIR)/model_slow.txt $(TIMING_DIR)/layout_fast.txt $(TIMING_DIR)/model_fast.txt \
+	    > $(REPORT_DIR)/port_timing.txt; status=$$?; cat $(REPORT_DIR)/port_timing.txt; exit $$status
 
 # The bad copy of the views loses the pin p00_req_valid from its abstract.
 handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
@@ -147,3 +172,22 @@ handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
 	if tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(CHECK_DIR)/bad/handoff $(DESIGN) > $(CHECK_DIR)/bad/handoff.log; then \
 	    echo "handoff_check.tcl passed a bad input"; exit 1; fi
 	grep 'FAIL abstract LEF' $(CHECK_DIR)/bad/handoff.log
+
+# The bad fast model is written from the layout without its parasitics, as
+# a view of an earlier stage would be, and the comparison must fail on it.
+# It must fail on a missing report too.
+BAD_TIMING_DIR = $(CHECK_DIR)/bad/port_timing
+
+handoff-timing-bad: $(TIMING_DIR)/layout_fast.txt
+	rm -rf $(BAD_TIMING_DIR)
+	mkdir -p $(BAD_TIMING_DIR)
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pins.csv $(BAD_TIMING_DIR)/
+	$(call check_session,handoff_model.tcl,handoff_bad_fast,CHECK_CORNER=fast CHECK_SDC=$(MODEL_SDC) \
+	    CHECK_SPEF= HANDOFF_DIR=$(BAD_TIMING_DIR))
+	$(call timing_session,model,fast,$(BAD_TIMING_DIR)/model_fast.txt,HANDOFF_DIR=$(BAD_TIMING_DIR) TOP_DIR=$(BAD_TIMING_DIR))
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $< $(BAD_TIMING_DIR)/model_fast.txt \
+	    > $(BAD_TIMING_DIR)/estimated.log; then echo "handoff_compare.tcl passed a model without parasitics"; exit 1; fi
+	grep '^FAIL' $(BAD_TIMING_DIR)/estimated.log
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $< $(BAD_TIMING_DIR)/model_slow.txt \
+	    > $(BAD_TIMING_DIR)/missing.log; then echo "handoff_compare.tcl passed a missing report"; exit 1; fi
+	grep '^FAIL' $(BAD_TIMING_DIR)/missing.log

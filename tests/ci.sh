@@ -66,6 +66,7 @@ step bank-slack make THREADS="$THREADS" bank-slack
 step bank-slack-bad make THREADS="$THREADS" bank-slack-bad
 step handoff make THREADS="$THREADS" handoff
 step handoff-bad make THREADS="$THREADS" handoff-bad
+step handoff-timing-bad make THREADS="$THREADS" handoff-timing-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,126 @@
+lassign $argv late_tolerance early_tolerance
+set failures 0
+if {![string is double -strict $late_tolerance] || ![string is double -strict $early_tolerance]
+        || [llength $argv] < 4 || [llength $argv] % 2 != 0} {
+    puts "FAIL usage: handoff_compare.tcl LATE_PS EARLY_PS LAYOUT_REPORT MODEL_REPORT ..."
+    exit 1
+}
+
+proc result {ok text} {
+    upvar #0 failures failures
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
+    if {!$ok} {
+        incr failures
+    }
+}
+
+# A report that is missing, cut short or holds a line of another form counts
+# as a failure of its own, never as a port without paths.
+proc read_report {path} {
+    if {![file exists $path] || [file size $path] == 0} {
+        result 0 "$path: missing or empty"
+        return {}
+    }
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    if {![regexp {^source (layout|model) corner (\S+)$} [lindex $lines 0] -> source corner]} {
+        result 0 "$path: no header line"
+        return {}
+    }
+    if {![regexp {^end (\d+) ports$} [lindex $lines end] -> count] || $count != [llength $lines] - 2} {
+        result 0 "$path: cut short"
+        return {}
+    }
+    set ports [dict create]
+    set number {(-?\d+\.\d+|untimed)}
+    foreach line [lrange $lines 1 end-1] {
+        if {[regexp "^(\\S+) input setup $number hold $number\$" $line -> port late early]} {
+            dict set ports $port [list input $late $early]
+        } elseif {[regexp "^(\\S+) output late $number early $number\$" $line -> port late early]} {
+            dict set ports $port [list output $late $early]
+        } else {
+            result 0 "$path: unparsed line '$line'"
+            return {}
+        }
+    }
+    return [list $corner $ports]
+}
+
+# COMPARISON
+# Reports come in pairs, flat layout first, for one corner each.
+foreach {layout_path model_path} [lrange $argv 2 end] {
+    set layout [read_report $layout_path]
+    set model [read_report $model_path]
+    if {![llength $layout] || ![llength $model]} {
+        continue
+    }
+    lassign $layout corner layout_ports
+    lassign $model model_corner model_ports
+    if {$corner ne $model_corner} {
+        result 0 "$model_path: corner $model_corner against $corner"
+        continue
+    }
+    set names [lsort [dict keys $layout_ports]]
+    if {$names ne [lsort [dict keys $model_ports]]} {
+        result 0 "$corner: the two reports name different ports"
+        continue
+    }
+
+    # Setup and the late clock-to-output meet the setup check, hold and the
+    # early clock-to-output the hold check.
+    foreach figure {{input 1 setup} {input 2 hold} {output 1 late} {output 2 early}} {
+        lassign $figure direction index label
+        set tolerance [expr {$index == 1 ? $late_tolerance : $early_tolerance}]
+        set timed 0
+        set untimed 0
+        set worst 0.0
+        set worst_port ""
+        set over 0
+        set single {}
+        set values {}
+        foreach port $names {
+            set entry [dict get $layout_ports $port]
+            if {[lindex $entry 0] ne $direction} continue
+            set flat [lindex $entry $index]
+            set abstract [lindex [dict get $model_ports $port] $index]
+            if {$flat eq "untimed" && $abstract eq "untimed"} {
+                incr untimed
+                continue
+            }
+            if {$flat eq "untimed" || $abstract eq "untimed"} {
+                lappend single "$port ($flat, $abstract)"
+                continue
+            }
+            incr timed
+            lappend values $flat
+            set difference [expr {abs($abstract - $flat)}]
+            if {$difference > $tolerance} {
+                incr over
+            }
+            if {$worst_port eq "" || $difference > $worst} {
+                set worst $difference
+                set worst_port [format "%s (layout %.3f, model %.3f)" $port $flat $abstract]
+            }
+        }
+        set text [format "%s %s %s: %d ports timed, %d untimed in both" $corner $direction $label $timed $untimed]
+        if {$timed} {
+            set values [lsort -real $values]
+            append text [format ", layout %.1f to %.1f ps, largest difference %.3f ps at %s" \
+                [lindex $values 0] [lindex $values end] $worst $worst_port]
+        }
+        if {$over} {
+            append text ", $over over $tolerance ps"
+        }
+        if {[llength $single]} {
+            append text ", timed in one report only: [llength $single] ([lrange $single 0 2])"
+        }
+        result [expr {$timed > 0 && !$over && ![llength $single]}] $text
+    }
+}
+
+if {$failures} {
+    puts "port timing: $failures failures, tolerance $late_tolerance ps late and $early_tolerance ps early"
+    exit 1
+}
+puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early"
