@@ -154,6 +154,8 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	else echo "gds: none, $(HANDOFF_GDS) is missing" >> $(HANDOFF_DIR)/MANIFEST; fi
 	cat $(HANDOFF_DIR)/MANIFEST
 	tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(HANDOFF_DIR) $(DESIGN)
+	python3 $(PROJECT_DIR)/flow/handoff_gds.py $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+	    $(HANDOFF_DIR)/$(DESIGN).pins.csv $(DESIGN)
 	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
 	    $(call timing_session,layout,$$corner,$(TIMING_DIR)/layout_$$corner.txt,CHECK_SPEF=$$spef); \
 	    $(call timing_session,model,$$corner,$(TIMING_DIR)/model_$$corner.txt,HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TIMING_DIR)); \
@@ -162,7 +164,8 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	    $(TIMING_DIR)/layout_slow.txt $(TIMING_DIR)/model_slow.txt $(TIMING_DIR)/layout_fast.txt $(TIMING_DIR)/model_fast.txt \
 	    > $(REPORT_DIR)/port_timing.txt; status=$$?; cat $(REPORT_DIR)/port_timing.txt; exit $$status
 
-# The bad copy of the views loses the pin p00_req_valid from its abstract.
+# The bad copy of the views loses the pin p00_req_valid from its abstract,
+# and its pin order moves that pin one M4 track off its GDS label.
 handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
 	rm -rf $(CHECK_DIR)/bad/handoff
 	mkdir -p $(CHECK_DIR)/bad/handoff
@@ -172,6 +175,12 @@ handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
 	if tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(CHECK_DIR)/bad/handoff $(DESIGN) > $(CHECK_DIR)/bad/handoff.log; then \
 	    echo "handoff_check.tcl passed a bad input"; exit 1; fi
 	grep 'FAIL abstract LEF' $(CHECK_DIR)/bad/handoff.log
+	awk -F, -v OFS=, '$$1 == "p00_req_valid" {$$6 = sprintf("%.3f", $$6 - 0.048)} {print}' \
+	    $(HANDOFF_DIR)/$(DESIGN).pins.csv > $(CHECK_DIR)/bad/handoff/$(DESIGN).pins.csv
+	if python3 $(PROJECT_DIR)/flow/handoff_gds.py $(CHECK_DIR)/bad/handoff/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+	    $(CHECK_DIR)/bad/handoff/$(DESIGN).pins.csv $(DESIGN) > $(CHECK_DIR)/bad/handoff_gds.log 2>&1; then \
+	    echo "handoff_gds.py passed a bad input"; exit 1; fi
+	grep 'FAIL GDS' $(CHECK_DIR)/bad/handoff_gds.log
 
 # The bad fast model is written from the layout without its parasitics, as
 # a view of an earlier stage would be, and the comparison must fail on it.
