@@ -132,7 +132,7 @@ The one large difference is the falling setup of ``p12_cpl_ready`` at the
 slow corner, where the model gives 24.85 ps, the value of the rising edge,
 and flat timing 29.12 ps through a chain of full adders with 65 ps slews.
 The model is optimistic there by 4.3 ps, within the tolerance but close to
-it. Three other slow-corner setup figures differ by 1.0 to 1.2 ps; every
+it. Three other slow-corner setup figures differ by 1.0 to 1.2 ps, and every
 other figure agrees within 0.9 ps. The untimed ports are the same in both:
 the unread inputs and ``scan_en`` (135), and the constant outputs (193).
 
@@ -183,8 +183,8 @@ Not checked
 -----------
 
 - The GDS was copied from the flow and checked only for its top cell, its
-  outline and its labels. DRC and LVS of this layout were not run; the last
-  sign-off run (signoff_01) was of the route_05 layout.
+  outline and its labels. DRC and LVS of this layout were not run, and the
+  last sign-off run (signoff_01) was of the route_05 layout.
 - The SPEF is the one extracted here with the platform's rules, one for both
   corners. No sign-off run of this layout exists, so its parasitics are not
   in the hand-off.
