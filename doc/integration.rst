@@ -82,11 +82,11 @@ are those that the block's IR result assumes.
    * - Placement of the array
      - the block's centre midway between a ``VDD`` and a ``VSS`` bump
    * - ``VDD`` bump centres, block coordinates
-     - x = 34.686, 79.686, 124.686, 169.686 um; y = 11.07, 56.07, 101.07,
-       146.07, 191.07 um (20 bumps)
+     - columns at x = 34.686, 79.686, 124.686 and 169.686 um, rows at
+       y = 11.07, 56.07, 101.07, 146.07 and 191.07 um (20 bumps)
    * - ``VSS`` bump centres, block coordinates
-     - x = 12.186, 57.186, 102.186, 147.186 um; y = 33.57, 78.57, 123.57,
-       168.57, 213.57 um (20 bumps)
+     - columns at x = 12.186, 57.186, 102.186 and 147.186 um, rows at
+       y = 33.57, 78.57, 123.57, 168.57 and 213.57 um (20 bumps)
    * - Feed of one bump
      - the three M9 straps of its rail under its pad, each at three points
        6 um apart
@@ -105,8 +105,8 @@ sharer-table ways of the north-east and south-west banks, between bump
 columns. Fed over all 33 M9 straps of each rail, the same grid met the 3%
 limit in that run (no figure was recorded). The drop depends on where the
 bump array falls on the block, so an array that is moved against the
-positions above invalidates the result. The grid is still being reworked
-(*Mackenzie-BIR plan*, section "Power grid").
+positions above invalidates the result. The grid in use misses the limit
+and is an open item (*Mackenzie-BIR plan*, section "Power grid").
 
 Clock
 -----
