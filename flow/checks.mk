@@ -29,7 +29,7 @@ if $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3) 
 	grep -h -E '^(FAIL|Error)' $(CHECK_DIR)/logs/$(2).log
 endef
 
-.PHONY: parasitics check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad
+.PHONY: parasitics check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad
 
 # PARASITICS
 parasitics: $(CHECK_DIR)/$(DESIGN).spef
@@ -94,16 +94,36 @@ bank-slack-bad: $(CHECK_DEF)
 	    CHECK_SPEF= BANK_REPORT=$(CHECK_DIR)/bad/bank_slack.rst)
 
 # HAND-OFF VIEWS
-# Abstract LEF, netlist, SDC and pin order come from one session, and a
-# Liberty model from each corner's own session, with an SDC that leaves the
-# port drivers to the integrator. The SPEF is the sign-off run's where that
-# run is newer than the layout, else the one extracted here.
+# Abstract LEF, netlist and pin order come from one session, the SDC of each
+# mode and the Liberty model of each corner from sessions of their own. The
+# models are written from an SDC that leaves the port drivers to the
+# integrator. The SPEF is the sign-off run's where that run is newer than
+# the layout, else the one extracted here.
 HANDOFF_GDS  ?= $(LATE_DIR)/6_final.gds
 SIGNOFF_SPEF ?= $(BUILD_DIR)/signoff/full/parasitics/SS.spef
+MODEL_SDC     = $(CHECK_DIR)/model.sdc
+
+# PORT TIMING OF THE VIEWS
+# Each corner's Liberty, read with the abstract into a top that places one
+# instance, must give every port the setup, hold and clock-to-output that
+# flat timing of the routed block gives. A model may take a sixth of the
+# clock uncertainty of the check that its figure feeds: 5 ps of the 30 ps
+# for setup and the late clock-to-output, 1.3 ps of the 8 ps for hold and
+# the early clock-to-output.
+LATE_TOLERANCE_PS  = 5
+EARLY_TOLERANCE_PS = 1.3
+TIMING_DIR = $(CHECK_DIR)/port_timing
+
+# One session: source (layout or model), corner, report, further variables.
+define timing_session
+$(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=port_timing_$(1)_$(2) \
+	        TIMING_SOURCE=$(1) CHECK_CORNER=$(2) TIMING_REPORT=$(3) CHECK_SDC=$(MODEL_SDC) $(4) > /dev/null 2>&1 \
+	        || { tail -15 $(CHECK_DIR)/logs/port_timing_$(1)_$(2).log; exit 1; }
+endef
 
 handoff: $(CHECK_DEF) $(CHECK_SPEF)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(TIMING_DIR)
+	mkdir -p $(HANDOFF_DIR) $(TIMING_DIR) $(REPORT_DIR)
 	$(call check_session,handoff_views.tcl,handoff_views,CHECK_CORNER=slow CHECK_SPEF= HANDOFF_DIR=$(HANDOFF_DIR))
 	echo "layout: $(CHECK_DEF)" > $(HANDOFF_DIR)/MANIFEST
 	if [ -f $(SIGNOFF_SPEF) ] && [ $(SIGNOFF_SPEF) -nt $(CHECK_DEF) ]; then \
@@ -115,10 +135,17 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	else \
 	    echo "spef: none, no parasitics were given" >> $(HANDOFF_DIR)/MANIFEST; \
 	fi
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(CHECK_DIR)/model.sdc
+	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for mode in func shift; do \
+	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	        CHECK_CORNER=slow CHECK_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc CHECK_SPEF=$$spef \
+	        HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode \
+	        > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/handoff_$$mode.log; exit 1; }; \
+	    echo "sdc: mode $$mode, written from constraints/$$mode.sdc at the slow corner" >> $(HANDOFF_DIR)/MANIFEST; \
+	done
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(MODEL_SDC)
 	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
 	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	        CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_DIR)/model.sdc CHECK_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	        CHECK_CORNER=$$corner CHECK_SDC=$(MODEL_SDC) CHECK_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
 	        > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	    grep -h '^Corner' $(CHECK_DIR)/logs/handoff_$$corner.log | sed 's/^Corner/liberty: corner/' >> $(HANDOFF_DIR)/MANIFEST; \
 	done
@@ -127,8 +154,18 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	else echo "gds: none, $(HANDOFF_GDS) is missing" >> $(HANDOFF_DIR)/MANIFEST; fi
 	cat $(HANDOFF_DIR)/MANIFEST
 	tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(HANDOFF_DIR) $(DESIGN)
+	python3 $(PROJECT_DIR)/flow/handoff_gds.py $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+	    $(HANDOFF_DIR)/$(DESIGN).pins.csv $(DESIGN)
+	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
+	    $(call timing_session,layout,$$corner,$(TIMING_DIR)/layout_$$corner.txt,CHECK_SPEF=$$spef); \
+	    $(call timing_session,model,$$corner,$(TIMING_DIR)/model_$$corner.txt,HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TIMING_DIR)); \
+	done
+	tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) \
+	    $(TIMING_DIR)/layout_slow.txt $(TIMING_DIR)/model_slow.txt $(TIMING_DIR)/layout_fast.txt $(TIMING_DIR)/model_fast.txt \
+	    > $(REPORT_DIR)/port_timing.txt; status=$$?; cat $(REPORT_DIR)/port_timing.txt; exit $$status
 
-# The bad copy of the views loses the pin p00_req_valid from its abstract.
+# The bad copy of the views loses the pin p00_req_valid from its abstract,
+# and its pin order moves that pin one M4 track off its GDS label.
 handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
 	rm -rf $(CHECK_DIR)/bad/handoff
 	mkdir -p $(CHECK_DIR)/bad/handoff
@@ -138,3 +175,28 @@ handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
 	if tclsh $(PROJECT_DIR)/flow/handoff_check.tcl $(CHECK_DIR)/bad/handoff $(DESIGN) > $(CHECK_DIR)/bad/handoff.log; then \
 	    echo "handoff_check.tcl passed a bad input"; exit 1; fi
 	grep 'FAIL abstract LEF' $(CHECK_DIR)/bad/handoff.log
+	awk -F, -v OFS=, '$$1 == "p00_req_valid" {$$6 = sprintf("%.3f", $$6 - 0.048)} {print}' \
+	    $(HANDOFF_DIR)/$(DESIGN).pins.csv > $(CHECK_DIR)/bad/handoff/$(DESIGN).pins.csv
+	if python3 $(PROJECT_DIR)/flow/handoff_gds.py $(CHECK_DIR)/bad/handoff/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+	    $(CHECK_DIR)/bad/handoff/$(DESIGN).pins.csv $(DESIGN) > $(CHECK_DIR)/bad/handoff_gds.log 2>&1; then \
+	    echo "handoff_gds.py passed a bad input"; exit 1; fi
+	grep 'FAIL GDS' $(CHECK_DIR)/bad/handoff_gds.log
+
+# The bad fast model is written from the layout without its parasitics, as
+# a view of an earlier stage would be, and the comparison must fail on it.
+# It must fail on a missing report too.
+BAD_TIMING_DIR = $(CHECK_DIR)/bad/port_timing
+
+handoff-timing-bad: $(TIMING_DIR)/layout_fast.txt
+	rm -rf $(BAD_TIMING_DIR)
+	mkdir -p $(BAD_TIMING_DIR)
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pins.csv $(BAD_TIMING_DIR)/
+	$(call check_session,handoff_model.tcl,handoff_bad_fast,CHECK_CORNER=fast CHECK_SDC=$(MODEL_SDC) \
+	    CHECK_SPEF= HANDOFF_DIR=$(BAD_TIMING_DIR))
+	$(call timing_session,model,fast,$(BAD_TIMING_DIR)/model_fast.txt,HANDOFF_DIR=$(BAD_TIMING_DIR) TOP_DIR=$(BAD_TIMING_DIR))
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $< $(BAD_TIMING_DIR)/model_fast.txt \
+	    > $(BAD_TIMING_DIR)/estimated.log; then echo "handoff_compare.tcl passed a model without parasitics"; exit 1; fi
+	grep '^FAIL' $(BAD_TIMING_DIR)/estimated.log
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $< $(BAD_TIMING_DIR)/model_slow.txt \
+	    > $(BAD_TIMING_DIR)/missing.log; then echo "handoff_compare.tcl passed a missing report"; exit 1; fi
+	grep '^FAIL' $(BAD_TIMING_DIR)/missing.log
