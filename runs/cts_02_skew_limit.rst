@@ -105,5 +105,33 @@ placement (cts_02, detailed routing with the grid of route_05):
    PASS port register skew at the slow corner 28.5 ps, limit 30 ps
 
 The margin at the slow corner is 1.5 ps, and the gated branches at the east
-edge are still the latest. Sign-off was not run on this layout; the final
-layout with the new power grid is judged in its own run.
+edge are still the latest.
+
+Sign-off's slack and electrical checks (``--only slack,electrical``, its
+own extraction, both modes, SS, TT and FF) passed on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - setup, functional, SS
+     - +40.1 ps
+     - ``p06_cpl_ready`` to ``g_port[6].u_cpl_queue.credit_owed[2]``
+   * - hold, functional, FF
+     - +6.8 ps
+     - ``p05_ack_data[0]`` to ``g_port[5].u_ack.ack_out_data[0]``
+   * - hold, functional, SS
+     - +10.4 ps
+     - ``ahb_hwdata[7]`` to ``u_owner.poison_set[7]``
+   * - output setup, functional, SS
+     - +134.7 ps
+     - ``g_port[12].u_cpl_queue.cpl_valid`` to ``p12_cpl_valid``
+   * - setup, shift, SS
+     - +6.45 ns
+     - ``ahb_haddr[7]`` to ``u_owner.ahb_hrdata[14]``
+
+The flow's own figures (+33.7 ps setup, +8.5 ps hold) lie 6.4 ps below and
+1.7 ps above sign-off's. The full sign-off run was not made on this layout;
+the final layout with the new power grid is judged in its own run.
