@@ -169,8 +169,9 @@ step that covers it.
      - Open. Candidates are per-bank request queues at the ingress or a
        crossbar that sees more than one entry per port. The interface note
        states the limit.
-     - run ``workload`` measures the bank with each port kept to one bank,
-       so it does not show this case; listed as open
+     - run ``workload``, whose saturating window spreads every port over
+       all banks; it fails at 0.893 for the least used bank (seeds 2 and 3
+       gave 0.897 and 0.885); open
    * - M1
      - high
      - Protocol model: host A holds L, sends ``WR_OWN`` L, drops its copy and
