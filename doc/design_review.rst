@@ -211,4 +211,6 @@ step that covers it.
      - The interface note now widens every snoop of a line in a broadcast
        region (the owner's snoop of a ``RD_SHARED`` and eviction snoops too),
        which costs only extra invalidations of unreported copies.
-     - not covered by a directed check yet; listed as open
+     - run ``broadcast`` (the owner's snoop of a ``RD_SHARED`` from inside
+       and outside the group, and eviction snoops, widened by the victim's
+       region and not the waiting request's)

@@ -340,13 +340,21 @@ package bir_ref_pkg;
       write_entry(bank, set, way, '0, '0, STATE_INVALID);
     endfunction
 
+    // Hosts added to a WR_OWN's snoops: the region's group less the
+    // requester, in a broadcast region or while the set holds a poisoned way.
     function bit [15:0] widened(bit [45:0] line, int requester);
+      if (set_poisoned(bank_of(line), set_of(line)))
+        return group[region_of(line)] & ~(16'd1 << requester);
+      return broadcast_widened(line, requester);
+    endfunction
+
+    // Hosts added to every other snoop of a line in a broadcast region: the
+    // owner's snoop of a RD_SHARED and an eviction's snoops.
+    function bit [15:0] broadcast_widened(bit [45:0] line, int requester);
       int region;
-      bit [15:0] others;
       region = region_of(line);
-      others = group[region] & ~(16'd1 << requester);
-      if (broadcast[region] || set_poisoned(bank_of(line), set_of(line)))
-        return others;
+      if (broadcast[region])
+        return group[region] & ~(16'd1 << requester);
       return '0;
     endfunction
 
@@ -401,7 +409,7 @@ package bir_ref_pkg;
           end else begin
             outcome.evicts = 1'b1;
             outcome.victim_line = line_of(tag[bank][set][victim], set);
-            outcome.victim_targets = sharers[bank][set][victim];
+            outcome.victim_targets = sharers[bank][set][victim] | broadcast_widened(outcome.victim_line, requester);
             unacked = outcome.victim_targets & ~responsive;
             if (unacked != 0) begin
               sharers[bank][set][victim] = unacked;
@@ -418,7 +426,7 @@ package bir_ref_pkg;
       if (opcode == OP_RD_SHARED && way >= 0) begin
         if (state[bank][set][way][0] && tag[bank][set][way] == tag_of(line)) begin
           if (state[bank][set][way][2] && (sharers[bank][set][way] & ~me) != 0) begin
-            outcome.targets = sharers[bank][set][way] & ~me;
+            outcome.targets = (sharers[bank][set][way] & ~me) | broadcast_widened(line, requester);
             unacked = outcome.targets & ~responsive;
             write_entry(bank, set, way, tag_of(line), me | unacked, STATE_VALID);
             if (unacked != 0)
