@@ -171,8 +171,10 @@ step that covers it.
      - Open. The plan's throughput section shows that no arrangement of
        ingress and side FIFOs that fits the frozen core reaches 0.98 with
        random draws (T1 to T7). The interface note states the limit.
-     - run ``workload`` measures the bank with each port kept to one bank,
-       so it does not show this case; listed as open
+     - run ``workload``, whose first saturating window spreads every port
+       over all banks at random; its figure is 0.893 for the least used bank
+       (seeds 2 and 3 gave 0.897 and 0.885), judged by sign-off's goal;
+       open
    * - M1
      - high
      - Protocol model: host A holds L, sends ``WR_OWN`` L, drops its copy and
@@ -212,7 +214,9 @@ step that covers it.
      - The interface note now widens every snoop of a line in a broadcast
        region (the owner's snoop of a ``RD_SHARED`` and eviction snoops too),
        which costs only extra invalidations of unreported copies.
-     - not covered by a directed check yet; listed as open
+     - run ``broadcast`` (the owner's snoop of a ``RD_SHARED`` from inside
+       and outside the group, and eviction snoops, widened by the victim's
+       region and not the waiting request's)
    * - T1
      - high
      - Throughput section: the figure depends on what "spread over all
