@@ -56,11 +56,9 @@ step reset-x make THREADS="$THREADS" RESET_NETLIST="$routed" reset-x
 step reset-x-bad make THREADS="$THREADS" RESET_NETLIST="$routed" reset-x-bad
 
 # LAYOUT CHECKS AND HAND-OFF VIEWS
-# The port-register skew itself runs in make signoff: it misses its 30 ps
-# target on the current layout (see README), and CI sees its check fail on
-# a broken copy.
 step check-vt make THREADS="$THREADS" check-vt
 step check-vt-bad make THREADS="$THREADS" check-vt-bad
+step port-skew make THREADS="$THREADS" port-skew
 step port-skew-bad make THREADS="$THREADS" port-skew-bad
 step bank-slack make THREADS="$THREADS" bank-slack
 step bank-slack-bad make THREADS="$THREADS" bank-slack-bad
