@@ -310,18 +310,6 @@ The static IR-drop limit is 3% of the supply per rail (21 mV at the
 typical 0.7 V), with 2 mW added to every sharer-table macro and 1 mW to the
 ownership and payload RAMs on top of their Liberty power.
 
-The grid uses M1 and M2 rails, M8 and M9 straps, and via stacks, so M3 to
-M7 carry no supply wires:
-
-- M9 straps are 0.8 um wide, one of each net every 5.4 um. A two-cut stack
-  of least-width metal joins each M2 rail to every M9 strap of its net that
-  crosses it.
-- M8 straps are 0.16 um wide, one of each net every 5.94 um (22 rows),
-  centred on a rail of their own net, from a second pass of the grid
-  generator.
-- Each macro's M4 supply stripes get a stack from every M9 strap of their
-  net that crosses them.
-
 The block sits in the switch die under the flip-chip bump array, so the
 supplies come in at the bumps, not along every strap. We take 45 um
 between bumps of one rail, with the VSS bumps offset by half a pitch in
@@ -329,56 +317,145 @@ both directions, so that neighbouring bumps are 31.8 um apart and alternate
 between the rails. Each bump has a 16 um landing pad. The block's centre is
 placed midway between a VDD and a VSS bump, which puts 20 bumps of each rail
 over the 181.9 x 224.6 um die. A bump feeds the M9 straps of its net under
-its pad (three of them), each at three points 6 um apart. With about 107 mW
-in the block each bump carries about 8 mA. The points go into the sign-off
-configuration as ``[power] sources``, written by ``flow/bump_sources.py``
-from the floorplan DEF.
+its pad (three of them), each at three points 6 um apart. The points go
+into the sign-off configuration as ``[power] sources``, written by
+``flow/bump_sources.py`` from the floorplan DEF.
 
-Before routing, the drop was estimated with OpenROAD's
-``analyze_power_grid`` on the placed layout: placement-estimated
-parasitics, the workload's pin activity from a sign-off power run, the
-typical corner, layer resistance from the kit's extraction rules (M9 0.36
-ohm per square) and 17.2, 11.8, 8.2 and 6.3 ohm per cut on V1 to V3, V4 and
-V5, V6 and V7, and V8. Cells and macros came to 73 mW, plus 34 mW for the
-added macro power.
+At the workload the block draws 121 mW (run grid_02), 173 mA on each rail
+or about 8.6 mA a bump. Three quarters of it is in the macros (run
+signoff_01): a sharer-table way draws 5.0 mW (7.1 mA) over 16.7 x 42 um,
+the payload RAM 6.8 mW (9.7 mA) over 8.4 x 28 um and the ownership RAM
+4.0 mW.
 
-.. list-table:: Estimated worst static drop on the placed layout, bumps as above
+Grid
+~~~~
+
+The grid uses M1 and M2 rails, M8 and M9 straps and via stacks, so M3 to
+M7 carry no supply wires and no signal is routed on M8 or M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Per net, at 0.401 ohm per square
+   * - M9
+     - 0.8 um wide, one of each net every 5.4 um
+     - 2.7 ohm per square north to south
+   * - M8
+     - 0.15 um wide in the middle of every gap between two rails, VSS and
+       VDD in turn (one of each net every 0.54 um)
+     - 1.44 ohm per square east to west
+   * - M1, M2
+     - rails on the rows
+     -
+
+- A two-cut stack of least-width metal joins each M2 rail to every M9
+  strap of its net that crosses it.
+- Each M8 strap is joined to every M9 strap of its net that it crosses by
+  a row of seven V8 cuts at 0.114 um.
+- Each macro's M4 supply stripes get a stack from every M9 strap of their
+  net that crosses them. The payload RAM's stacks have four cuts on V4 and
+  V6 to V8.
+
+The M8 straps are drawn by script after the grid generator has made the
+rest. The generator keeps its own M8 straps off the macros, and a second
+pass of it cuts them at the stacks of the first. Over the macros the stacks
+stand on the M4 stripes, whose 0.768 um pitch does not follow the rows, so
+a strap breaks where a pad of the other net comes within the M8 spacing.
+A gap whose strap would break goes to the other net if that one runs
+through. 251 VDD and 234 VSS straps of the 816 cross the block unbroken.
+
+Strap widths and pitches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop has three parts: the spread from the feed points through M9 and
+M8, the stacks down to the macros' stripes and the rails, and the M4
+stripes inside the macros.
+
+- M9 keeps its places and width, because the feed points lie on it. Up to
+  1.35 um wide the same three straps of each net lie under each pad; wider,
+  a fourth strap 8.7 um from a bump's centre reaches under the pad edge and
+  ``flow/bump_sources.py`` writes other points. At 0.8 um a bump's current
+  spreads north and south over half the 45 um bump pitch at 2.7 ohm per
+  square.
+- M8 carries the current east and west. Each column of ways lies under the
+  bump column of one net only, and the other net's nearest fed straps are
+  2 to 13 um beside it. Without M8 over the ways their straps reached the
+  rest of the net only through the rows at the ends of the column, 42 to
+  84 um away, and the ways dropped up to 68 mV on VDD and 80 mV on VSS
+  (run signoff_01). A strap between two rails must keep 0.04 um from the
+  stack pads on the rails, which leaves 0.15 um of the 0.27 um gap. One in
+  every gap gives each net 1.44 ohm per square, about half the M9 figure,
+  so a bump feeds about as far east and west as north and south. Every
+  other gap (2.9 ohm per square) raised the ways' drop from 7 to 10 mV.
+- A macro's stack of least-width metal is 43 ohm (one cut on V4 to V7, two
+  on V8). A way has 168 of each net in parallel (56 stripes under three
+  straps), but the payload RAM has only 19 stripes of each net under two
+  VDD straps and one VSS strap. With such stacks it dropped 19 mV, against
+  7 mV at the worst way. Four cuts bring it to 13 mV. V5 stays at one cut by
+  its via rule, and with seven cuts the M7 pads break the deck's largest
+  width across M7 (640 nm, M7.W.2).
+
+Drop estimate
+~~~~~~~~~~~~~
+
+We judge a grid on the placed layout, before routing, with OpenROAD's
+``analyze_power_grid``: the grid drawn on the placement, each layer's
+resistance per square and each cut's set on the technology layers (M1
+1.268, M2 0.832, M3 0.654, M4 0.487, M5 0.463, M6 0.38, M7 to M9 0.401 ohm
+per square; 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and
+V7, 6.3 on V8), every instance at the power of a sign-off power run with
+the macros' added power, and each net fed only at a 0.8 um square on each
+of its feed points. Instances that the power run did not have (clock and
+repair buffers) draw nothing, which leaves 107 of the 120 mW. On the
+routed layout of run route_05 the estimate read 9.80% and 11.44%, the
+figures of run signoff_01.
+
+``set_layer_rc`` for M8 and M9 (8.4e-3 and 8.9e-3 kohm per um) takes the
+place of their resistance per square in the analysis and reads low: 1.26%
+and 1.34% for the grid in use, against 1.85% and 1.75% without it, so the
+estimate leaves it out. The estimates that this section gave before run
+grid_01 (9.3% for the earlier grid, 2.0% for M8 straps drawn every four
+rows) had both M8 and M9 so set, and counted each macro at its added power
+alone, since ``set_pdnsim_inst_power`` replaces the Liberty power: 51 mW
+in all.
+
+.. list-table:: Estimated worst static drop on the placed layout (run grid_01)
    :header-rows: 1
 
    * - Grid
      - VDD
      - VSS
      - Where
-   * - M8 from a second generator pass, offset 0.46 um
-     - 104 mV, 14.9%
-     - 106 mV, 15.1%
-     - macros between bump columns; cells up to 45 mV
-   * - the same, offset 0.54 um (the grid in use)
-     - 65 mV, 9.3%
-     - 66 mV, 9.4%
-     - payload RAM, bank macros; cells up to 33 mV
-   * - M8 drawn by script every 1.08 um, seven-cut payload stacks
-     - 14 mV, 2.0%
-     - 11 mV, 1.6%
-     - payload RAM; bank macros 9 mV, cells 6 mV
+   * - M8 from a second generator pass (the earlier grid)
+     - 67.6 mV, 9.65%
+     - 79.1 mV, 11.31%
+     - ways under no bump column of the net
+   * - M8 in every gap, payload stacks like the other macros
+     - 19.2 mV, 2.74%
+     - 17.3 mV, 2.48%
+     - payload RAM; ways up to 7.3 mV
+   * - M8 in every other gap, seven-cut payload stacks
+     - 15.6 mV, 2.23%
+     - 12.1 mV, 1.73%
+     - payload RAM; ways up to 9.6 mV
+   * - M8 in every gap, seven-cut payload stacks
+     - 12.1 mV, 1.73%
+     - 11.4 mV, 1.62%
+     - payload RAM; breaks M7.W.2
+   * - M8 in every gap, four-cut payload stacks (in use)
+     - 12.9 mV, 1.85%
+     - 12.2 mV, 1.75%
+     - payload RAM; ways up to 7.3 mV, cells up to 5.7 mV
 
-The grid generator keeps its own M8 straps off the macros and cuts them at
-every stack of its first pass, so 80% of the M8 length is dropped even at
-the corrected offset, and most M9 straps are joined to the others only
-through the rails. The straps under no bump, and the macros under them,
-hang from distant bumps. The grid in use therefore misses the limit; the
-sign-off figure on the routed layout is in run signoff_01.
-
-A grid with M8 straps drawn by script (0.15 um wide, one of each net every
-four rows, centred between two rails, seven-cut vias to every M9 strap of
-their net) met the limit in the estimate, but its routed layout (run
-route_04, which also tried a 20 ps tree skew bound) had 2,314 router DRC
-markers, all on V8 (2,194 cut spacing, 120 cut shorts), where only its own
-vias and the stacks have cuts. It is not in the flow.
+On its routed layout the grid in use drops 13.2 mV (1.88%) on VDD and
+12.4 mV (1.78%) on VSS at sign-off, both at the payload RAM, with ways up
+to 7.4 mV and cells up to 8.6 mV (run grid_02).
 
 Open points:
 
-- The static drop misses 3% with the grid in use. The drawn M8 straps need
-  vias that keep the V8 cut rules.
-- The drop depends on where the bump array falls on the block. Macros
-  under no bump column are the first to suffer.
+- The payload RAM is the worst point, because one VSS strap crosses it.
+  More M9 straps over it would lower the drop further.
+- The drop depends on where the bump array falls on the block, and the
+  figures hold for the array given above.

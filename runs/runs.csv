@@ -25,3 +25,5 @@ route_03d,finished layout (sign-off trial),4,100385,,39118,,37.2,0.0,6.5,467 tra
 route_03e,finished layout,4,100557,,39118,,28.8,0.0,9.4,552 tracks over the reserve (free tracks),0,route_03_routed.rst
 route_04,finished layout (trial: M8 drawn by script; tree skew bound 20 ps),4,100895,,39118,,30.5,0.0,2.6,467 tracks over the reserve (free tracks),2314 markers (all V8),signoff_01.rst
 route_05,finished layout (port buffers kept; scan enable tree raised),4,101864,,39118,,17.2,0.0,6.8,469 tracks over the reserve (free tracks),0,signoff_01.rst
+grid_01,drop estimate on route_05's placed layout (grid redrawn; 1.85% VDD 1.75% VSS),4,87773,14469,39118,,,,,,not routed,grid_01_m8_straps.rst
+grid_02,finished layout (M8 straps in every gap; sign-off drop 1.88% VDD 1.78% VSS),4,100463,,39118,,28.6,0.0,6.2,584 tracks over the reserve (free tracks),0,grid_01_m8_straps.rst
