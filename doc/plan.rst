@@ -247,6 +247,17 @@ south pin. Clock gates are inferred by synthesis from register enables, with
 ``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. ``tick`` and the
 AHB-Lite inputs are synchronous to ``clk`` and are registered on entry.
 
+The tree is built from LVT buffers with clock wires estimated on M5, and
+the RAM clock pins are taken off the macro tree and given a buffer each
+beside the nearest register leaf (``flow/cts.tcl``). The port budgets count
+from the mean clock arrival at the port registers (the first register
+behind each host-channel and AHB-Lite input and the last before each
+output), so we hold their spread to 30 ps at both corners, checked by
+``make port-skew`` on the extracted layout. A gated branch (clock gate and
+its buffer in series) reaches its flops 25 to 30 ps after a plain leaf
+unless the tree builder is bound, and routing adds about 5 ps, so the tree
+is built to a 20 ps limit (run cts_02).
+
 ``rst_n`` passes two register stages. Stage one forces every ready, valid and
 credit output low, one cycle before stage two resets the logic behind the
 ports, so no transfer is taken while that logic is in reset. The minimum reset
@@ -303,6 +314,12 @@ change: timing closed with the layout (SLVT cells in repair), and the
 testbench's new checks pass on this RTL. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, recorded in
 ``runs/`` or the design review.
+
+The closure runs that followed (power grid, clock tree limit, sign-off of
+the scan ports' budget) changed no RTL either. Review finding R6 would have
+reopened the ingress, but the throughput section shows that no ingress that
+fits the frozen outline meets its figure, so the freeze of commit 7003c7d
+stands.
 
 Floorplan
 ---------
