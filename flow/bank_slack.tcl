@@ -39,15 +39,25 @@ set crossbar [group crossbar {g_port\[*\].u_ingress.*} {u_xbar_west.*} {u_xbar_e
 set egress [group egress {u_egress.*} {g_port\[*\].u_snoop_queue.*}]
 
 # WORST PATHS
-proc worst {from to} {
-    set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -sort_by_slack]
+# Setup is read at the slow corner and hold at the fast one, each in a
+# session of its own (BANK_CHECK).
+set check $::env(BANK_CHECK)
+set delay [dict get {setup max hold min} $check]
+
+# Paths end at the flops' data pins. The scan inputs are left to shift
+# mode, since their hold paths are not the banks' data paths.
+proc worst {from cells} {
+    upvar delay delay
+    set to [get_pins -of_objects $cells -filter "name == D"]
+    set ends [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
         error "bank_slack: no timed path between the groups"
     }
     set end [lindex $ends 0]
-    set failing [llength [find_timing_paths -from $from -to $to -path_delay max -slack_max 0 \
+    set failing [llength [find_timing_paths -from $from -to $to -path_delay $delay -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]]
-    list [get_property $end slack] $failing [get_full_name [get_property $end endpoint]]
+    list [get_property $end slack] $failing [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]
 }
 
 set rows {}
@@ -59,14 +69,15 @@ foreach bank $banks {
 }
 
 # TABLE
-set header [list Bank Paths "Worst slack (ps)" "Failing endpoints" "Worst endpoint"]
+# Slack in the libraries' unit (ps)
+set header [list Bank Paths "Slack (ps)" "Failing" "Worst start" "Worst end"]
 set table [list $header]
 foreach row $rows {
-    lassign $row bank paths slack failing endpoint
-    lappend table [list $bank $paths [format %.1f $slack] $failing $endpoint]
+    lassign $row bank paths slack failing start end
+    lappend table [list $bank $paths [format %.1f $slack] $failing $start $end]
 }
 set widths {}
-for {set column 0} {$column < 5} {incr column} {
+for {set column 0} {$column < [llength $header]} {incr column} {
     set width 0
     foreach line $table {
         set width [expr {max($width, [string length [lindex $line $column]])}]
@@ -74,8 +85,9 @@ for {set column 0} {$column < 5} {incr column} {
     lappend widths $width
 }
 set rule [join [lmap width $widths {string repeat = $width}] "  "]
-set lines [list "Per-bank setup slack" "====================" ""]
-lappend lines "Worst setup slack of the paths into and out of each bank of"
+set title "Per-bank $check slack"
+set lines [list $title [string repeat = [string length $title]] ""]
+lappend lines "Worst $check slack of the paths into and out of each bank of"
 lappend lines "[file tail $::env(CHECK_DEF)], at the $corner corner with $parasitics."
 lappend lines "Crossbar to bank: ingress queue and crossbar registers to the bank's side"
 lappend lines "FIFOs. Bank to egress: the bank's registers to the egress and snoop queues."

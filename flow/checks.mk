@@ -84,14 +84,17 @@ port-skew-bad: $(CHECK_DEF)
 # renaming the side FIFOs.
 bank-slack: $(CHECK_DEF) $(CHECK_SPEF)
 	mkdir -p $(REPORT_DIR)
-	$(call check_session,bank_slack.tcl,bank_slack,CHECK_CORNER=slow BANK_REPORT=$(REPORT_DIR)/bank_slack.rst)
-	cat $(REPORT_DIR)/bank_slack.rst
+	$(call check_session,bank_slack.tcl,bank_slack_setup,CHECK_CORNER=slow BANK_CHECK=setup \
+	    BANK_REPORT=$(REPORT_DIR)/bank_slack_setup.rst)
+	$(call check_session,bank_slack.tcl,bank_slack_hold,CHECK_CORNER=fast BANK_CHECK=hold \
+	    BANK_REPORT=$(REPORT_DIR)/bank_slack_hold.rst)
+	cat $(REPORT_DIR)/bank_slack_setup.rst $(REPORT_DIR)/bank_slack_hold.rst
 
 bank-slack-bad: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)/bad
 	sed 's/u_bank\.\(west\|east\)_fifo_/u_bank.\1_queue_/g' $< > $(CHECK_DIR)/bad/bank.def
-	$(call expect_failure,bank_slack.tcl,bank_slack_bad,CHECK_CORNER=slow CHECK_DEF=$(CHECK_DIR)/bad/bank.def \
-	    CHECK_SPEF= BANK_REPORT=$(CHECK_DIR)/bad/bank_slack.rst)
+	$(call expect_failure,bank_slack.tcl,bank_slack_bad,CHECK_CORNER=slow BANK_CHECK=setup \
+	    CHECK_DEF=$(CHECK_DIR)/bad/bank.def CHECK_SPEF= BANK_REPORT=$(CHECK_DIR)/bad/bank_slack.rst)
 
 # HAND-OFF VIEWS
 # Abstract LEF, netlist and pin order come from one session, the SDC of each
