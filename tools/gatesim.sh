@@ -4,6 +4,7 @@ check=$1
 netlist=$(realpath -m "$2")
 folder=$(realpath -m "$3")
 seed=${4:-1}
+shift $(( $# < 4 ? $# : 4 ))
 cd "$(dirname "$0")/.."
 project=$PWD
 if [ ! -s "$netlist" ]; then
@@ -18,6 +19,7 @@ macros=("$project"/tb/macros/fakeram_256x64.v "$project"/tb/macros/fakeram7_256x
 case $check in
   scan)  top=bir_gate_scan_tb ;  verdict="GATE SCAN" ;;
   reset) top=bir_gate_reset_tb ; verdict="GATE RESET" ;;
+  bench) top=bir_tb ;            verdict="BENCH" ;;
   *) echo "gatesim: unknown check '$check'"; exit 2 ;;
 esac
 mkdir -p "$folder"
@@ -35,18 +37,29 @@ if ! "${helper[@]}" models --kit "$kit" --out "$folder/cells" "${macros[@]/#/--m
 fi
 cat "$folder/models.log"
 
-{
-  echo "-f $folder/cells/cells.f"
-  echo "$project/tb/macros/bir_inject_pkg.sv"
-  printf '%s\n' "${macros[@]}"
-  echo "$netlist"
-  echo "$project/tb/gate/bir_gate_dut.sv"
-  echo "$project/tb/gate/bir_gate_${check}_tb.sv"
-} > "$folder/files.f"
+# FILE LIST
+# The bench takes every file of its own list but the RTL, in the same order,
+# and the netlist in the RTL's place.
+if [ "$check" = bench ]; then
+  {
+    echo "-f $folder/cells/cells.f"
+    grep -v '^rtl/' tb/bench.f | sed "s|^|$project/|"
+    echo "$netlist"
+  } > "$folder/files.f"
+else
+  {
+    echo "-f $folder/cells/cells.f"
+    echo "$project/tb/macros/bir_inject_pkg.sv"
+    printf '%s\n' "${macros[@]}"
+    echo "$netlist"
+    echo "$project/tb/gate/bir_gate_dut.sv"
+    echo "$project/tb/gate/bir_gate_${check}_tb.sv"
+  } > "$folder/files.f"
+fi
 
 # SCAN CHAIN TRACE
 trace=0
-plusargs=()
+plusargs=("$@")
 if [ "$check" = scan ]; then
   "${helper[@]}" chains --out "$folder/chains.txt" "$netlist" > "$folder/chains.log" 2>&1
   trace=$?
@@ -56,7 +69,7 @@ if [ "$check" = scan ]; then
     echo "NO VERDICT" > "$folder/status.txt"
     exit 2
   fi
-  plusargs=(+chains="$folder/chains.txt")
+  plusargs+=(+chains="$folder/chains.txt")
 
   # A netlist without chains (the synthesized one) has nothing to shift.
   if awk '$2 == 0 { found = 1 } END { exit !found }' "$folder/chains.txt"; then
@@ -73,7 +86,7 @@ timeout 1800 poppy sim -f "$folder/files.f" --top "$top" --seed "$seed" -nospeci
     --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" "${plusargs[@]}" \
     > "$folder/sim.log" 2>&1
 simulation=$?
-grep -E '^(scan|reset):|^FAULT' "$folder/sim.log" | head -40
+grep -E '^(scan|reset):|^FAULT|^ERROR |^FIGURE |^BENCH ' "$folder/sim.log" | head -40
 
 # VERDICT
 # A fault found gives exit 1 and a run without a verdict (crash, time-out,
@@ -95,7 +108,7 @@ if [ "$check" = scan ]; then
   echo "gatesim: scan trace $traced, simulation $simulated ($((SECONDS - start)) s)"
   [ $traced = PASS ] && [ $simulated = PASS ] && result=PASS || result=FAIL
 else
-  echo "gatesim: reset simulation $simulated ($((SECONDS - start)) s)"
+  echo "gatesim: $check simulation $simulated ($((SECONDS - start)) s)"
   result=$simulated
 fi
 echo "$result" > "$folder/status.txt"
