@@ -10,6 +10,7 @@ CONFIG = signoff/mackenzie_bir.toml
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
 include $(PROJECT_DIR)/flow/checks.mk
+include $(PROJECT_DIR)/tests/latency.mk
 -include $(PROJECT_DIR)/model/model.mk
 
 all: place picture
