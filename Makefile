@@ -38,7 +38,8 @@ early: $(BUILD_DIR)/place/$(DESIGN).def
 SIGNOFF_THREADS ?= 4
 ROUTED_NETLIST = $(BUILD_DIR)/flow/6_final.v
 OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift-bad reset-x reset-x-bad \
-	check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad
+	check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad \
+	latency-rtl latency-gates latency-gates-bad
 
 signoff: $(BUILD_DIR)/flow/6_final.gds
 	status=0; \

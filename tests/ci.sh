@@ -54,6 +54,9 @@ step scan-shift make THREADS="$THREADS" SCAN_NETLIST="$routed" scan-shift
 step scan-shift-bad make THREADS="$THREADS" SCAN_NETLIST="$routed" scan-shift-bad
 step reset-x make THREADS="$THREADS" RESET_NETLIST="$routed" reset-x
 step reset-x-bad make THREADS="$THREADS" RESET_NETLIST="$routed" reset-x-bad
+step latency-rtl make THREADS="$THREADS" latency-rtl
+step latency-gates make THREADS="$THREADS" LATENCY_NETLIST="$routed" latency-gates
+step latency-gates-bad make THREADS="$THREADS" LATENCY_NETLIST="$routed" latency-gates-bad
 
 # LAYOUT CHECKS AND HAND-OFF VIEWS
 step check-vt make THREADS="$THREADS" check-vt
