@@ -22,3 +22,6 @@ CTS_TREE_ARGS = -max_skew 20
 
 # Equivalence job writer and runner, called by flow/flow.mk.
 EQUIV_RUN = $(PROJECT_DIR)/tools/eqcheck.sh
+
+# Mutated RTL against the original RTL, called from the Makefile.
+MUTANT_EQUIV_RUN = $(PROJECT_DIR)/tools/mutant_eqcheck.sh
