@@ -5,7 +5,7 @@ THREADS ?= 8
 CONFIG = signoff/mackenzie_bir.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all function mutants early signoff ci model
+.PHONY: all function mutants mutant-eqcheck mutant-proofs mutant-proofs-bad early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
@@ -22,6 +22,39 @@ function:
 # COVERAGE AND MUTANTS
 mutants:
 	signoff run $(CONFIG) --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants -j $(THREADS)
+
+# MUTANT PROOFS
+# Survivors of the mutant check that no test can catch. mutant-eqcheck gives
+# each mutated RTL to the equivalence checker against the original RTL; it
+# finds no answer for either (run record mutants_01), so the property checker
+# stands in. Survivor 106 is harmless while a launch result always names a
+# tracker at the egress, which is proved on a copy of the RTL with that
+# assertion added. Survivor 23 is proved on a miter of bank 2 with and without
+# it, in which every register outside the slice is shared and must take the
+# same next value in both. Each bad twin runs its proof on a broken copy and
+# must see it fail.
+MUTANT_DIR = $(BUILD_DIR)/mutants
+SURVIVORS = 23 106
+
+mutant-eqcheck:
+	status=0; for number in $(SURVIVORS); do \
+	    $(EQUIV_ENV) SYNTH_SDC=$(FUNC_SDC) $(MUTANT_EQUIV_RUN) tests/mutants/mutant_$$number.patch \
+	        $(MUTANT_DIR)/eqcheck_$$number || status=1; \
+	done; exit $$status
+
+mutant-proofs:
+	status=0; \
+	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_106 invariant_106.patch || status=1; \
+	bash tests/mutants/prove_shared.sh $(MUTANT_DIR)/shared_23 mutant_23.patch slice_23.txt || status=1; \
+	exit $$status
+
+mutant-proofs-bad:
+	status=0; \
+	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_106_bad invariant_106.patch broken_launch.patch; \
+	grep -q 'DONE (FAIL' $(MUTANT_DIR)/invariant_106_bad/sby.log || { echo "invariant proof passed a broken copy"; status=1; }; \
+	bash tests/mutants/prove_shared.sh $(MUTANT_DIR)/shared_bad broken_forward.patch slice_23.txt; \
+	[ $$? -eq 1 ] || { echo "shared-register proof passed a broken copy"; status=1; }; \
+	exit $$status
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF.
