@@ -1,7 +1,5 @@
 #!/bin/bash
 # Usage: mutant_eqcheck.sh PATCH WORK_DIR
-# Environment: PLATFORM_DIR, EQUIV_TOP, EQUIV_RTL (files), EQUIV_THREADS,
-# EQUIV_WALL_S, SYNTH_SDC.
 set -euo pipefail
 
 patch_file=$(realpath "$1")
@@ -55,7 +53,9 @@ gatesyn ref --top "$top" "${macro_args[@]}" --findings in/ref.findings -o in/ref
 
 # JOB
 # Both designs are compared from the same reset, held for four ticks, since
-# the mutants differ only in states that a reset never leads to.
+# the mutants differ only in states that a reset never leads to. Registers
+# that no reset sets are chosen after the reset, as both earlier verdicts
+# asked. A pass then says less, and its verdict line names the key.
 quoted=$(printf "'%s', " "${libs[@]}")
 {
     echo "input_paths:"
@@ -67,6 +67,7 @@ quoted=$(printf "'%s', " "${libs[@]}")
     echo "mode: reset"
     echo "reset: {rst_n: 0}"
     echo "reset_cycles: 4"
+    echo "unset_registers: chosen_after_reset"
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock_gates: as_enables"
