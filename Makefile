@@ -25,20 +25,28 @@ mutants:
 
 # MUTANT PROOFS
 # Survivors of the mutant check that no test can catch. mutant-eqcheck gives
-# each mutated RTL to the equivalence checker against the original RTL; it
-# finds no answer for either (run record mutants_01), so the property checker
+# each mutated RTL to the equivalence checker against the original RTL. It
+# finds no answer for either (run record mutants_02), so the property checker
 # stands in. Survivor 106 is harmless while a launch result always names a
 # tracker at the egress, which is proved on a copy of the RTL with that
 # assertion added. Survivor 23 is proved on a miter of bank 2 with and without
 # it, in which every register outside the slice is shared and must take the
-# same next value in both. Each bad twin runs its proof on a broken copy and
-# must see it fail.
+# same next value in both, and with the candidate fields compared only under
+# cand_valid.
+#
+# Each bad twin runs its proof on a broken copy and must see it fail. The
+# invariant's broken copy also starts both table walks at their last set,
+# because a counterexample after the full 256-cycle walk is out of the
+# property checker's reach.
 MUTANT_DIR = $(BUILD_DIR)/mutants
 SURVIVORS = 23 106
+MUTANT_EQUIV_THREADS ?= 1
+MUTANT_EQUIV_WALL_S ?= 4200
 
 mutant-eqcheck:
 	status=0; for number in $(SURVIVORS); do \
-	    $(EQUIV_ENV) SYNTH_SDC=$(FUNC_SDC) $(MUTANT_EQUIV_RUN) tests/mutants/mutant_$$number.patch \
+	    $(EQUIV_ENV) EQUIV_THREADS=$(MUTANT_EQUIV_THREADS) EQUIV_WALL_S=$(MUTANT_EQUIV_WALL_S) \
+	    SYNTH_SDC=$(FUNC_SDC) $(MUTANT_EQUIV_RUN) tests/mutants/mutant_$$number.patch \
 	        $(MUTANT_DIR)/eqcheck_$$number || status=1; \
 	done; exit $$status
 
@@ -50,7 +58,7 @@ mutant-proofs:
 
 mutant-proofs-bad:
 	status=0; \
-	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_106_bad invariant_106.patch broken_launch.patch; \
+	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_106_bad invariant_106.patch short_init.patch broken_launch.patch; \
 	grep -q 'DONE (FAIL' $(MUTANT_DIR)/invariant_106_bad/sby.log || { echo "invariant proof passed a broken copy"; status=1; }; \
 	bash tests/mutants/prove_shared.sh $(MUTANT_DIR)/shared_bad broken_forward.patch slice_23.txt; \
 	[ $$? -eq 1 ] || { echo "shared-register proof passed a broken copy"; status=1; }; \

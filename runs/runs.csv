@@ -31,3 +31,4 @@ grid_01,drop estimate on route_05's placed layout (grid redrawn; 1.85% VDD 1.75%
 grid_02,finished layout (M8 straps in every gap; sign-off drop 1.88% VDD 1.78% VSS),4,100463,,39118,,28.6,0.0,6.2,584 tracks over the reserve (free tracks),0,grid_01_m8_straps.rst
 ci_03,CI from a clean clone (30 steps),4,100463,,39118,,28.6,0.0,6.2,584 tracks over the reserve (free tracks),0,ci_03.rst
 signoff_02,full sign-off (SIGNOFF OPEN: goal table access rate),4,100463,16008,39118,,28.1,0.0,7.8,584 tracks over the reserve (free tracks),0,signoff_02.rst
+mutants_02,mutant survivor proofs (23 and 106 proved by the property checker with both bad twins failing and no answer from the equivalence checker),4,,,,,,,,,,mutants_02_survivors.rst
