@@ -76,8 +76,8 @@ Results
 The mutant check itself cannot run on all twelve runs while run
 ``test=workload`` fails on the table access rate (design review, finding R6),
 because every run must pass with no mutant on; coverage stops for the same
-reason. With the workload run left out
-of a local copy of the configuration, the other eleven runs give:
+reason. With the workload run left out of a local copy of the configuration,
+the other eleven runs give:
 
 .. code-block:: text
 
