@@ -49,9 +49,10 @@ Pipeline
        registered ``req_ready``
    * - S2 crossbar
      - edge to bank
-     - per side and bank a round-robin over that side's eight ports, grant
-       from registered requests, 65-bit mux, wire into the bank's two-entry
-       side FIFO (credit based)
+     - per side and bank a round-robin over that side's eight ports, each
+       offering its head or, when the head is for another bank, its second
+       entry; grant from registered requests, 65-bit mux, wire into the
+       bank's two-entry side FIFO (credit based)
    * - S3 access
      - bank
      - scheduler, SRAM address, write data and enables
@@ -218,16 +219,36 @@ window (0.893) lies in that spread.
 Per-bank queues at the ingress help less than their size suggests, since a
 port's single ``req_ready`` must fall as soon as any of its bank queues is
 full, and ``req_ready`` is registered (the request inputs arrive 500 ps into
-the cycle). Seeing both entries of the present queue costs no flops and is
-the best small step (0.915, about 0.92 with one grant per port and cycle),
-but no arrangement reaches 0.98 in steady state. Ten-entry queues already
-add about 8,300 flops with their enables and a 40-way choice per bank and
-side in the crossbar stage, some 4,000 um2, which would take the routed
-layout from 72% to about 82% of the frozen core, most of it in the edge
-strips beside the ports. We therefore keep the present ingress. The workload
-run reports the random-draw figure and fails on it, and review finding R6
-stays open with this bound as its cause. When every port sends to its own
-bank, as in the workload run's further phase, each bank reaches 1.000.
+the cycle). No arrangement reaches 0.98 in steady state. Ten-entry queues
+already add about 8,300 flops with their enables and a 40-way choice per
+bank and side in the crossbar stage, some 4,000 um2, which would take the
+routed layout from 72% to about 82% of the frozen core, most of it in the
+edge strips beside the ports.
+
+We therefore take the step that removes most of the head-of-line wait at no
+cost in flops: the crossbar sees both entries of each port's queue.
+
+- A port offers its head to the head's bank, as before. It offers its second
+  entry to the second entry's bank only when the head is for another bank,
+  so one port's requests to one bank keep their order, and with them its
+  requests to one line.
+- Each bank's arbiter on a side stays a round-robin over eight ports. A
+  port's request to the bank is its head or its second entry, never both,
+  and the grant selects the word with the head's bank match, one 2:1 mux
+  per port ahead of the 8:1 word mux.
+- Two banks may take a port's two entries in one cycle. The queue then
+  empties, and a push in that cycle lands in the first register.
+- When only the second entry is taken, the head stays in the first register
+  and a push fills the second. The head entry still always sits in the first
+  register.
+
+The latency bound is unchanged, since a request alone in its queue takes the
+same path as before. The request side of the crossbar stage gains an AND and
+an OR ahead of the arbiter, and the word side one mux level. The model gives
+this arrangement 0.915 on average, so the goal of 0.98 stays open under
+random draws (R6), with the bound above as its cause. When every port sends
+to its own bank, as in the workload run's further phase, each bank reaches
+1.000.
 
 Bank hash
 ---------
@@ -316,10 +337,9 @@ reason from a report, a review finding or a failing test, recorded in
 ``runs/`` or the design review.
 
 The closure runs that followed (power grid, clock tree limit, sign-off of
-the scan ports' budget) changed no RTL either. Review finding R6 would have
-reopened the ingress, but the throughput section shows that no ingress that
-fits the frozen outline meets its figure, so the freeze of commit 7003c7d
-stands.
+the scan ports' budget) changed no RTL either. Review finding R6 reopens the
+ingress for the step of the throughput section, the crossbar that sees both
+entries of each queue, inside the frozen outline.
 
 Floorplan
 ---------
