@@ -7,7 +7,9 @@ errors and mode changes, and B1 to B3 budgets. Findings R1 to R5 come from a
 second reading of the plan and of the interface rules, M1 to M4 from the
 protocol models and V1 from the testbench. T1 to T7 come from a separate
 reading of the plan's throughput section and its model, against the
-requirements only. Every finding below held for the
+requirements only, and U1 to U8 from a further separate reading of the
+changed ingress (the crossbar that sees both entries of each queue) before
+its RTL was written. Every finding below held for the
 plan or the interface note as first written; both now carry each fix, but
 where a row says open. The last column names the testbench run, protocol model or flow
 step that covers it.
@@ -274,3 +276,75 @@ step that covers it.
        20 windows. A criterion over several windows is for the requirements
        to set.
      - listed
+   * - U1
+     - medium
+     - The change was called free of cost, with one 2:1 mux per port and no
+       timing budget. Each bank needs its own entry mux per port (64 muxes of
+       64 bits), the second entries add 1,024 nets along the edge strips, and
+       the request gains a gate level (20 to 35 ps at the slow corner) in a
+       stage without a spare cycle.
+     - The plan's throughput section states the muxes, the nets and the slack
+       budget, with acceptance criteria after routing (crossbar-to-bank setup
+       slack above 10 ps, global route within free tracks, the frozen
+       outline).
+     - per-bank slack report; run record of the change
+   * - U2
+     - medium
+     - The new interface row "requests to one bank are applied in arrival
+       order" is false: a request that waits in the replay buffer is passed by
+       a later one of its port to another line of the same bank. Banks are not
+       defined for a host either.
+     - The row now reads "one port's requests to different lines: the order is
+       free". No host rule depends on order across lines (R2, M1, M3 and the
+       victim rule concern one line or one set).
+     - run ``hazards`` (bypass cases)
+   * - U3
+     - medium
+     - The plan's queue cases "a push lands in the first register when both
+       are taken" and "a push fills the second when the second is taken
+       alone" cannot happen, since ``req_ready`` is registered from the second
+       register's next state. Building them would add a mux input on the
+       block's worst input path.
+     - The plan lists the four reachable cases. The first register keeps its
+       two-way input, and the second entry's request is gated by the second
+       register's full bit, since its data is not reset.
+     - RTL; run ``hazards``
+   * - U4
+     - medium
+     - A cheaper step was not weighed: swap the two entries inside the ingress
+       when the head is refused and the other entry is for another bank,
+       leaving the crossbar as it is. The model gives it 0.910 against 0.915,
+       but the longest wait of a request grows from 64 to 238 cycles.
+     - Weighed in the plan's throughput section. The crossbar that sees both
+       entries keeps the 64-cycle longest wait and is kept.
+     - throughput model
+   * - U5
+     - low
+     - The plan does not weigh the gain (0.890 to 0.915 in the model, every
+       window below 0.98) against reopening the freeze, and names no expected
+       figure or acceptance criteria.
+     - The plan states the expected figure and the criteria. The RTL freeze,
+       Size and R6 texts are renewed when the RTL lands.
+     - plan, RTL freeze
+   * - U6
+     - low
+     - "The bound above" named a bound the section no longer stated, "no
+       arrangement" meant "none modelled", and the figures depend on the
+       window length (0.890 over 1,500 cycles, 0.910 over 6,000).
+     - Reworded. The window length is given with the figures.
+     - plan
+   * - U7
+     - low
+     - The model's caveat that left-out effects "can only lower the figures"
+       is not shown: the workload counts clear-busy writes as accesses, and
+       the figures hardly move with the update share.
+     - The section says only that these effects are not modelled.
+     - plan
+   * - U8
+     - low
+     - No test drives the new behaviour, and the models note still relies on a
+       host's requests arriving in order.
+     - Directed cases for a second entry that must pass a held head and one that
+       must not (one line), and the models note explains why in-order arrival
+       still holds there (its lines fall into one bank).
+     - run ``hazards``; protocol model

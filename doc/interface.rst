@@ -489,9 +489,8 @@ Where requests meet
    * - One port's requests to one line
      - Applied to the table in arrival order. Their completions may return
        in any order.
-   * - One port's requests to different banks
-     - May be applied out of arrival order. Requests to one bank are applied
-       in arrival order.
+   * - One port's requests to different lines
+     - The order is free.
    * - Several ports' requests to one line
      - Applied one at a time. The order between ports is free. A request that
        finds the line busy waits in its bank's replay buffer and is applied
@@ -531,8 +530,8 @@ table access, lookup or update, per cycle while requests for it reach it, and
 the egress launches one new multicast per cycle.
 
 Note that a port's request queue holds two requests, and the younger one
-may pass the older only when the two are for different banks. A port whose
-two requests both wait for busy banks holds back its further requests. When
-every port spreads its requests over all banks at random, the least used bank
-makes fewer than 0.98 accesses per cycle (see the plan's throughput
+may be taken ahead of the older, which never happens for two requests to one
+line. A port whose two requests both wait holds back its further requests.
+When every port spreads its requests over all banks at random, the least used
+bank makes fewer than 0.98 accesses per cycle (see the plan's throughput
 section).

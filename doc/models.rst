@@ -55,7 +55,9 @@ Each host has one request slot for ``RD_SHARED`` or ``WR_OWN`` and one for
 write to the same line.
 
 Channels follow the interface note. Each host's requests reach the slice in
-order, its snoops arrive in order, and its acknowledgments and completions
+order, which still holds with the ingress that lets a younger request pass to
+another bank, because the model's lines fall into one set and so into one
+bank. Its snoops arrive in order, and its acknowledgments and completions
 arrive in any order and with any delay, independently of the snoops. A host
 that holds a completion back stands for a host that keeps ``cpl_ready`` low.
 The slice takes a request only with a replay entry free. A request that finds

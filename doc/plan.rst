@@ -51,7 +51,8 @@ Pipeline
      - edge to bank
      - per side and bank a round-robin over that side's eight ports, each
        offering its head or, when the head is for another bank, its second
-       entry; grant from registered requests, 65-bit mux, wire into the
+       entry; grant from registered requests, per port a 2:1 entry mux
+       selected by the registered bank match, 65-bit word mux, wire into the
        bank's two-entry side FIFO (credit based)
    * - S3 access
      - bank
@@ -168,7 +169,8 @@ ten take a second access, an update three cycles after the lookup). Each
 arrangement ran 20 windows of 1,500 cycles after 10,000 cycles of load, so
 that the larger buffers are in steady state. The model leaves out the
 scheduler's replay and completion slots, clear-busy writes and waits for a
-tracker, each of which can only lower the figures. It gives the present
+tracker, which are not modelled. The figures also depend on the window: over
+6,000 cycles the present design reads about 0.91. It gives the present
 design 0.890 on average with a lowest window of 0.830, and the RTL's one
 window (0.893) lies in that spread.
 
@@ -219,7 +221,9 @@ window (0.893) lies in that spread.
 Per-bank queues at the ingress help less than their size suggests, since a
 port's single ``req_ready`` must fall as soon as any of its bank queues is
 full, and ``req_ready`` is registered (the request inputs arrive 500 ps into
-the cycle). No arrangement reaches 0.98 in steady state. Ten-entry queues
+the cycle). None of the arrangements modelled reaches 0.98 in steady state,
+because the slice holds too few requests for the least used bank to find one
+in nearly every cycle. Ten-entry queues
 already add about 8,300 flops with their enables and a 40-way choice per
 bank and side in the crossbar stage, some 4,000 um2, which would take the
 routed layout from 72% to about 82% of the frozen core, most of it in the
@@ -229,26 +233,41 @@ We therefore take the step that removes most of the head-of-line wait at no
 cost in flops: the crossbar sees both entries of each port's queue.
 
 - A port offers its head to the head's bank, as before. It offers its second
-  entry to the second entry's bank only when the head is for another bank,
-  so one port's requests to one bank keep their order, and with them its
-  requests to one line.
+  entry to the second entry's bank only when the second register is full and
+  the head is for another bank, so one port's requests to one line keep
+  their order.
 - Each bank's arbiter on a side stays a round-robin over eight ports. A
-  port's request to the bank is its head or its second entry, never both,
-  and the grant selects the word with the head's bank match, one 2:1 mux
-  per port ahead of the 8:1 word mux.
-- Two banks may take a port's two entries in one cycle. The queue then
-  empties, and a push in that cycle lands in the first register.
-- When only the second entry is taken, the head stays in the first register
-  and a push fills the second. The head entry still always sits in the first
-  register.
+  port's request to the bank is its head or its second entry, never both.
+  Each bank has its own 2:1 entry mux per port, selected by the registered
+  bank match of the head, ahead of the 8:1 word mux (64 muxes of 64 bits on
+  the four banks and two sides, about 540 um2).
+- Since ``req_ready`` is registered from the next state of the second
+  register, a push comes only while the second register is empty. The
+  queue's next state then has four cases: the head taken alone (the second
+  entry moves up), the second taken alone (the second register empties),
+  both taken by two banks (the queue empties), or neither. The first
+  register keeps its two-way input (second entry or incoming request), and
+  the head still always sits in it.
 
-The latency bound is unchanged, since a request alone in its queue takes the
-same path as before. The request side of the crossbar stage gains an AND and
-an OR ahead of the arbiter, and the word side one mux level. The model gives
-this arrangement 0.915 on average, so the goal of 0.98 stays open under
-random draws (R6), with the bound above as its cause. When every port sends
-to its own bank, as in the workload run's further phase, each bank reaches
-1.000.
+A request alone in its queue takes the same path as before, so the latency
+bound is unchanged, and so is the longest wait of a head (the round-robin
+passes every port within eight grants). The second entries add 1,024 nets
+from the ports' queues to the crossbar registers along the edge strips. The
+request side of the crossbar stage gains one gate level ahead of the
+arbiter, some 20 to 35 ps at the slow corner against 52.7 ps of slack into
+the side FIFOs (run signoff_02). We accept the change if, after routing, the
+crossbar-to-bank setup slack stays above 10 ps at the slow corner, global
+route stays within free tracks and the routed layout stays inside the
+frozen outline.
+
+The model gives this arrangement 0.915 on average over 1,500-cycle windows
+(0.937 over 6,000 cycles), so the goal of 0.98 stays open under random draws
+(R6), with the number of requests held as its cause. A design that swaps the
+two entries inside the ingress when the head is refused (crossbar
+unchanged) gives 0.910, but a request then waited up to 238 cycles in the
+model against 64 today, so we keep the crossbar that sees both entries. When
+every port sends to its own bank, as in the workload run's further phase,
+each bank reaches 1.000.
 
 Bank hash
 ---------
