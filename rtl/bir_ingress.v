@@ -13,7 +13,11 @@ module bir_ingress #(
   output            head_valid,
   output     [2:0]  head_bank,
   output     [64:0] head_data,
-  input             head_pop
+  input             head_pop,
+  output            second_valid,
+  output     [2:0]  second_bank,
+  output     [64:0] second_data,
+  input             second_pop
 );
 
   localparam [3:0] PORT_ID = PORT[3:0];
@@ -47,7 +51,9 @@ module bir_ingress #(
 
   // TWO-ENTRY QUEUE
   // The head entry always sits in the first register, so the crossbar
-  // arbitrates on flops and never through a read pointer.
+  // arbitrates on flops and never through a read pointer. The crossbar may
+  // take either entry or both. A push comes only while the second register
+  // is empty, because req_ready follows its next state.
   reg        first_full;
   reg        second_full;
   reg [63:0] first_entry;
@@ -55,12 +61,15 @@ module bir_ingress #(
 
   wire push = req_valid & req_ready;
   wire pop = head_pop & first_full;
+  wire pop_second = second_pop & second_full;
 
-  wire first_full_next = pop ? (second_full | push) : (first_full | push);
-  wire second_full_next = pop ? (second_full & push) : (second_full | (first_full & push));
-  wire load_first = pop ? (second_full | push) : (push & ~first_full);
-  wire first_from_second = pop & second_full;
-  wire load_second = push & (pop ? second_full : first_full);
+  wire first_kept = first_full & ~pop;
+  wire second_kept = second_full & ~pop_second;
+  wire first_from_second = ~first_kept & second_kept;
+  wire first_full_next = first_kept | second_kept | push;
+  wire second_full_next = (first_kept & second_kept) | ((first_kept | second_kept) & push);
+  wire load_first = first_from_second | (~first_kept & push);
+  wire load_second = push & (first_kept | second_kept);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -90,5 +99,8 @@ module bir_ingress #(
   assign head_valid = first_full;
   assign head_bank = first_entry[63:61];
   assign head_data = {first_entry[60:50], PORT_ID, first_entry[49:0]};
+  assign second_valid = second_full;
+  assign second_bank = second_entry[63:61];
+  assign second_data = {second_entry[60:50], PORT_ID, second_entry[49:0]};
 
 endmodule

@@ -505,6 +505,10 @@ module mackenzie_bir #(
   wire [47:0]          head_bank;
   wire [1039:0]        head_data;
   wire [15:0]          head_pop;
+  wire [15:0]          second_valid;
+  wire [47:0]          second_bank;
+  wire [1039:0]        second_data;
+  wire [15:0]          second_pop;
   wire [15:0]          ack_port_valid;
   wire [127:0]         ack_port_data;
   wire [7:0]           west_snp_valid;
@@ -608,7 +612,11 @@ module mackenzie_bir #(
         .head_valid (head_valid[port]),
         .head_bank  (head_bank[3*port+:3]),
         .head_data  (head_data[65*port+:65]),
-        .head_pop   (head_pop[port])
+        .head_pop   (head_pop[port]),
+        .second_valid (second_valid[port]),
+        .second_bank  (second_bank[3*port+:3]),
+        .second_data  (second_data[65*port+:65]),
+        .second_pop   (second_pop[port])
       );
 
       bir_ack_in u_ack (
@@ -663,6 +671,10 @@ module mackenzie_bir #(
     .head_bank   (head_bank[23:0]),
     .head_data   (head_data[519:0]),
     .head_pop    (head_pop[7:0]),
+    .second_valid (second_valid[7:0]),
+    .second_bank  (second_bank[23:0]),
+    .second_data  (second_data[519:0]),
+    .second_pop   (second_pop[7:0]),
     .bank_credit (west_credit),
     .bank_valid  (west_valid),
     .bank_data   (west_data)
@@ -678,6 +690,10 @@ module mackenzie_bir #(
     .head_bank   (head_bank[47:24]),
     .head_data   (head_data[1039:520]),
     .head_pop    (head_pop[15:8]),
+    .second_valid (second_valid[15:8]),
+    .second_bank  (second_bank[47:24]),
+    .second_data  (second_data[1039:520]),
+    .second_pop   (second_pop[15:8]),
     .bank_credit (east_credit),
     .bank_valid  (east_valid),
     .bank_data   (east_data)
