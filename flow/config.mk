@@ -26,8 +26,11 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # The floorplan script turns these into the exact core before the rows are
-# made, counting every flop at the size of its scan twin.
+# made, counting every flop at the size of its scan twin. The core of the
+# RTL freeze is kept as it is (CORE_SIZE, width and height in um), so that a
+# later netlist only changes the utilization.
 export CORE_UTILIZATION    = 66
+export CORE_SIZE           = 177.552 220.32
 # Taller than wide (height 1.24 times the width), so that the west and east
 # edges carry their 1,344 pins each with room, and the central band between
 # the bank rows holds both central RAMs standing, pins to the side.

@@ -29,6 +29,10 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # 45 M4 tracks), so that macros flush with an edge keep their pins on track.
 set width [expr {ceil(sqrt($core_area * $aspect) / 0.432) * 0.432}]
 set height [expr {ceil($width / $aspect / 2.16) * 2.16}]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    puts [format "Floorplan: the utilization target asks for a core of %.2f x %.2f um" $width $height]
+    lassign $::env(CORE_SIZE) width height
+}
 set margin $::env(CORE_MARGIN)
 set core_right [expr {$margin + $width}]
 set core_top [expr {$margin + $height}]
