@@ -170,12 +170,14 @@ step that covers it.
        head of each port's two-entry queue, so a bank idles while the ports'
        heads wait for other banks: the least used bank made 0.89 table
        accesses per cycle in a trial workload, against 0.98 required.
-     - Open. The plan's throughput section shows that no arrangement of
-       ingress and side FIFOs that fits the frozen core reaches 0.98 with
+     - The crossbar sees both entries of each port's queue (U1 to U8), which
+       raised the figure from 0.893 to 0.928. Still open: the plan's
+       throughput section shows that none of the modelled arrangements of
+       ingress and side FIFOs that fit the frozen core reaches 0.98 with
        random draws (T1 to T7). The interface note states the limit.
      - run ``workload``, whose first saturating window spreads every port
-       over all banks at random; its figure is 0.893 for the least used bank
-       (seeds 2 and 3 gave 0.897 and 0.885), judged by sign-off's goal;
+       over all banks at random; its figure is 0.928 for the least used bank
+       (seeds 2 and 3 gave 0.914 and 0.925), judged by sign-off's goal;
        open
    * - M1
      - high

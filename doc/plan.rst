@@ -147,8 +147,10 @@ Throughput under spread traffic
 A bank makes one table access a cycle while requests for it reach it. With
 every port sending each request to a bank drawn at random, the testbench's
 saturating window measured 0.893 accesses per cycle at the least used bank
-(workload run, seed 1), against the 0.98 that the workload run requires.
-The cause is the supply of requests, not the bank.
+(workload run, seed 1) with the ingress of commit 7003c7d, and 0.928 with the
+crossbar that sees both entries of each queue (commit ded04df; seeds 2 and 3
+gave 0.914 and 0.925), against the 0.98 that the workload run requires. The
+cause is the supply of requests, not the bank.
 
 Under saturating load every port's queue is full, so the slice holds a fixed
 number of requests, and each one that a bank takes is replaced by a request
@@ -334,8 +336,9 @@ and the per-bank throughput figures are unchanged.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 7003c7d (``rtl/``, ``BANKS`` = 4),
-and with it the outline:
+The RTL is frozen at the state of commit ded04df (``rtl/``, ``BANKS`` = 4),
+which changes the ingress and crossbar of the earlier freeze (commit 7003c7d)
+for review finding R6, and with it the outline of that earlier freeze:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +350,8 @@ and with it the outline:
    * - Core
      - 177.55 x 220.32 um, 39,118 um2, 2.16 um from each die edge
    * - Starting utilization
-     - 65.5% (cells counted with their scan twins, and macros)
+     - 65.5% at commit 7003c7d, 66.1% at commit ded04df (cells counted with
+       their scan twins, and macros)
 
 The clock tree, routing and sign-off runs of this netlist called for no RTL
 change: timing closed with the layout (SLVT cells in repair), and the
@@ -356,9 +360,13 @@ reason from a report, a review finding or a failing test, recorded in
 ``runs/`` or the design review.
 
 The closure runs that followed (power grid, clock tree limit, sign-off of
-the scan ports' budget) changed no RTL either. Review finding R6 reopens the
-ingress for the step of the throughput section, the crossbar that sees both
-entries of each queue, inside the frozen outline.
+the scan ports' budget) changed no RTL either. Review finding R6 reopened
+the ingress for the step of the throughput section, the crossbar that sees
+both entries of each queue. The floorplan keeps the earlier core for the
+larger netlist (``CORE_SIZE``), and synthesis gives 79,263 cells, 1,767 more
+than before. The routed layout met the plan's acceptance criteria (run
+route_06): crossbar-to-bank setup slack of at least 57 ps at the slow corner,
+global route within free tracks, and the frozen outline.
 
 Floorplan
 ---------
