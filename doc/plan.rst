@@ -49,9 +49,11 @@ Pipeline
        registered ``req_ready``
    * - S2 crossbar
      - edge to bank
-     - per side and bank a round-robin over that side's eight ports, grant
-       from registered requests, 65-bit mux, wire into the bank's two-entry
-       side FIFO (credit based)
+     - per side and bank a round-robin over that side's eight ports, each
+       offering its head or, when the head is for another bank, its second
+       entry; grant from registered requests, per port a 2:1 entry mux
+       selected by the registered bank match, 65-bit word mux, wire into the
+       bank's two-entry side FIFO (credit based)
    * - S3 access
      - bank
      - scheduler, SRAM address, write data and enables
@@ -145,8 +147,10 @@ Throughput under spread traffic
 A bank makes one table access a cycle while requests for it reach it. With
 every port sending each request to a bank drawn at random, the testbench's
 saturating window measured 0.893 accesses per cycle at the least used bank
-(workload run, seed 1), against the 0.98 that the workload run requires.
-The cause is the supply of requests, not the bank.
+(workload run, seed 1) with the ingress of commit 7003c7d, and 0.928 with the
+crossbar that sees both entries of each queue (commit ded04df; seeds 2 and 3
+gave 0.914 and 0.925), against the 0.98 that the workload run requires. The
+cause is the supply of requests, not the bank.
 
 Under saturating load every port's queue is full, so the slice holds a fixed
 number of requests, and each one that a bank takes is replaced by a request
@@ -167,7 +171,8 @@ ten take a second access, an update three cycles after the lookup). Each
 arrangement ran 20 windows of 1,500 cycles after 10,000 cycles of load, so
 that the larger buffers are in steady state. The model leaves out the
 scheduler's replay and completion slots, clear-busy writes and waits for a
-tracker, each of which can only lower the figures. It gives the present
+tracker, which are not modelled. The figures also depend on the window: over
+6,000 cycles the present design reads about 0.91. It gives the present
 design 0.890 on average with a lowest window of 0.830, and the RTL's one
 window (0.893) lies in that spread.
 
@@ -218,16 +223,53 @@ window (0.893) lies in that spread.
 Per-bank queues at the ingress help less than their size suggests, since a
 port's single ``req_ready`` must fall as soon as any of its bank queues is
 full, and ``req_ready`` is registered (the request inputs arrive 500 ps into
-the cycle). Seeing both entries of the present queue costs no flops and is
-the best small step (0.915, about 0.92 with one grant per port and cycle),
-but no arrangement reaches 0.98 in steady state. Ten-entry queues already
-add about 8,300 flops with their enables and a 40-way choice per bank and
-side in the crossbar stage, some 4,000 um2, which would take the routed
-layout from 72% to about 82% of the frozen core, most of it in the edge
-strips beside the ports. We therefore keep the present ingress. The workload
-run reports the random-draw figure and fails on it, and review finding R6
-stays open with this bound as its cause. When every port sends to its own
-bank, as in the workload run's further phase, each bank reaches 1.000.
+the cycle). None of the arrangements modelled reaches 0.98 in steady state,
+because the slice holds too few requests for the least used bank to find one
+in nearly every cycle. Ten-entry queues
+already add about 8,300 flops with their enables and a 40-way choice per
+bank and side in the crossbar stage, some 4,000 um2, which would take the
+routed layout from 72% to about 82% of the frozen core, most of it in the
+edge strips beside the ports.
+
+We therefore take the step that removes most of the head-of-line wait at no
+cost in flops: the crossbar sees both entries of each port's queue.
+
+- A port offers its head to the head's bank, as before. It offers its second
+  entry to the second entry's bank only when the second register is full and
+  the head is for another bank, so one port's requests to one line keep
+  their order.
+- Each bank's arbiter on a side stays a round-robin over eight ports. A
+  port's request to the bank is its head or its second entry, never both.
+  Each bank has its own 2:1 entry mux per port, selected by the registered
+  bank match of the head, ahead of the 8:1 word mux (64 muxes of 64 bits on
+  the four banks and two sides, about 540 um2).
+- Since ``req_ready`` is registered from the next state of the second
+  register, a push comes only while the second register is empty. The
+  queue's next state then has four cases: the head taken alone (the second
+  entry moves up), the second taken alone (the second register empties),
+  both taken by two banks (the queue empties), or neither. The first
+  register keeps its two-way input (second entry or incoming request), and
+  the head still always sits in it.
+
+A request alone in its queue takes the same path as before, so the latency
+bound is unchanged, and so is the longest wait of a head (the round-robin
+passes every port within eight grants). The second entries add 1,024 nets
+from the ports' queues to the crossbar registers along the edge strips. The
+request side of the crossbar stage gains one gate level ahead of the
+arbiter, some 20 to 35 ps at the slow corner against 52.7 ps of slack into
+the side FIFOs (run signoff_02). We accept the change if, after routing, the
+crossbar-to-bank setup slack stays above 10 ps at the slow corner, global
+route stays within free tracks and the routed layout stays inside the
+frozen outline.
+
+The model gives this arrangement 0.915 on average over 1,500-cycle windows
+(0.937 over 6,000 cycles), so the goal of 0.98 stays open under random draws
+(R6), with the number of requests held as its cause. A design that swaps the
+two entries inside the ingress when the head is refused (crossbar
+unchanged) gives 0.910, but a request then waited up to 238 cycles in the
+model against 64 today, so we keep the crossbar that sees both entries. When
+every port sends to its own bank, as in the workload run's further phase,
+each bank reaches 1.000.
 
 Bank hash
 ---------
@@ -294,8 +336,9 @@ and the per-bank throughput figures are unchanged.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 7003c7d (``rtl/``, ``BANKS`` = 4),
-and with it the outline:
+The RTL is frozen at the state of commit ded04df (``rtl/``, ``BANKS`` = 4),
+which changes the ingress and crossbar of the earlier freeze (commit 7003c7d)
+for review finding R6, and with it the outline of that earlier freeze:
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +350,8 @@ and with it the outline:
    * - Core
      - 177.55 x 220.32 um, 39,118 um2, 2.16 um from each die edge
    * - Starting utilization
-     - 65.5% (cells counted with their scan twins, and macros)
+     - 65.5% at commit 7003c7d, 66.1% at commit ded04df (cells counted with
+       their scan twins, and macros)
 
 The clock tree, routing and sign-off runs of this netlist called for no RTL
 change: timing closed with the layout (SLVT cells in repair), and the
@@ -316,10 +360,13 @@ reason from a report, a review finding or a failing test, recorded in
 ``runs/`` or the design review.
 
 The closure runs that followed (power grid, clock tree limit, sign-off of
-the scan ports' budget) changed no RTL either. Review finding R6 would have
-reopened the ingress, but the throughput section shows that no ingress that
-fits the frozen outline meets its figure, so the freeze of commit 7003c7d
-stands.
+the scan ports' budget) changed no RTL either. Review finding R6 reopened
+the ingress for the step of the throughput section, the crossbar that sees
+both entries of each queue. The floorplan keeps the earlier core for the
+larger netlist (``CORE_SIZE``), and synthesis gives 79,263 cells, 1,767 more
+than before. The routed layout met the plan's acceptance criteria (run
+route_06): crossbar-to-bank setup slack of at least 57 ps at the slow corner,
+global route within free tracks, and the frozen outline.
 
 Floorplan
 ---------
