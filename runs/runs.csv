@@ -33,3 +33,9 @@ ci_03,CI from a clean clone (30 steps),4,100463,,39118,,28.6,0.0,6.2,584 tracks 
 signoff_02,full sign-off (SIGNOFF OPEN: goal table access rate),4,100463,16008,39118,,28.1,0.0,7.8,584 tracks over the reserve (free tracks),0,signoff_02.rst
 latency_01,lookup latency on the RTL and the routed netlist (8 and 8 cycles; zero delay),4,,,,,,,,,,latency_01.rst
 mutants_02,mutant survivor proofs (23 and 106 proved by the property checker with both bad twins failing and no answer from the equivalence checker),4,,,,,,,,,,mutants_02_survivors.rst
+mutants_01,mutant survivor proofs (23 and 106 proved by the property checker; bad twin of 106 without a verdict),4,,,,,,,,,,mutants_01_survivors.rst
+synth_03,synthesis of the ingress that offers both queue entries (commit ded04df),4,79263,24111,,,,,,,,route_06_ingress.rst
+place_09,placement of the ingress change (die widened by the utilization target),4,89396,14735,39309,,-61.7,-479.2,-5.0,,,route_06_ingress.rst
+place_10,placement of the ingress change in the frozen core,4,89695,14720,39118,,-16.0,-42.6,-5.3,,,route_06_ingress.rst
+route_06a,finished layout of the ingress change (hold margin 10 ps),4,99949,,39118,,37.4,0.0,-1.5,297 tracks over the reserve (free tracks),0,route_06_ingress.rst
+route_06b,finished layout of the ingress change (hold margin 15 ps),4,102400,,39118,,25.2,0.0,4.5,313 tracks over the reserve (free tracks),0,route_06_ingress.rst
