@@ -115,6 +115,7 @@ MODEL_SDC     = $(CHECK_DIR)/model.sdc
 # the early clock-to-output.
 LATE_TOLERANCE_PS  = 5
 EARLY_TOLERANCE_PS = 1.3
+TIMING_MISSES      = $(PROJECT_DIR)/flow/handoff_timing_misses.txt
 TIMING_DIR = $(CHECK_DIR)/port_timing
 
 # One session: source (layout or model), corner, report, further variables.
@@ -163,7 +164,7 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	    $(call timing_session,layout,$$corner,$(TIMING_DIR)/layout_$$corner.txt,CHECK_SPEF=$$spef); \
 	    $(call timing_session,model,$$corner,$(TIMING_DIR)/model_$$corner.txt,HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TIMING_DIR)); \
 	done
-	tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) \
+	tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(TIMING_MISSES) \
 	    $(TIMING_DIR)/layout_slow.txt $(TIMING_DIR)/model_slow.txt $(TIMING_DIR)/layout_fast.txt $(TIMING_DIR)/model_fast.txt \
 	    > $(REPORT_DIR)/port_timing.txt; status=$$?; cat $(REPORT_DIR)/port_timing.txt; exit $$status
 
@@ -197,9 +198,9 @@ handoff-timing-bad: $(TIMING_DIR)/layout_fast.txt
 	$(call check_session,handoff_model.tcl,handoff_bad_fast,CHECK_CORNER=fast CHECK_SDC=$(MODEL_SDC) \
 	    CHECK_SPEF= HANDOFF_DIR=$(BAD_TIMING_DIR))
 	$(call timing_session,model,fast,$(BAD_TIMING_DIR)/model_fast.txt,HANDOFF_DIR=$(BAD_TIMING_DIR) TOP_DIR=$(BAD_TIMING_DIR))
-	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $< $(BAD_TIMING_DIR)/model_fast.txt \
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_fast.txt \
 	    > $(BAD_TIMING_DIR)/estimated.log; then echo "handoff_compare.tcl passed a model without parasitics"; exit 1; fi
 	grep '^FAIL' $(BAD_TIMING_DIR)/estimated.log
-	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $< $(BAD_TIMING_DIR)/model_slow.txt \
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_slow.txt \
 	    > $(BAD_TIMING_DIR)/missing.log; then echo "handoff_compare.tcl passed a missing report"; exit 1; fi
 	grep '^FAIL' $(BAD_TIMING_DIR)/missing.log

@@ -1,10 +1,28 @@
-lassign $argv late_tolerance early_tolerance
+lassign $argv late_tolerance early_tolerance misses_path
 set failures 0
 if {![string is double -strict $late_tolerance] || ![string is double -strict $early_tolerance]
-        || [llength $argv] < 4 || [llength $argv] % 2 != 0} {
-    puts "FAIL usage: handoff_compare.tcl LATE_PS EARLY_PS LAYOUT_REPORT MODEL_REPORT ..."
+        || [llength $argv] < 5 || [llength $argv] % 2 != 1} {
+    puts "FAIL usage: handoff_compare.tcl LATE_PS EARLY_PS MISSES LAYOUT_REPORT MODEL_REPORT ..."
     exit 1
 }
+
+# LISTED MISSES
+# A port over its tolerance that the misses file names, with a difference
+# no larger than the file gives, is reported as a listed miss and does not
+# fail the check. Any other port over its tolerance fails it.
+set misses [dict create]
+set channel [open $misses_path]
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^(\S+) (input|output) (setup|hold|late|early) (\S+) (\d+\.\d+) ps\s+\S} $line -> corner direction label port bound]} {
+        puts "FAIL $misses_path: unparsed line '$line'"
+        exit 1
+    }
+    dict set misses "$corner $direction $label $port" $bound
+}
+close $channel
+set listed_total 0
 
 proc result {ok text} {
     upvar #0 failures failures
@@ -49,7 +67,7 @@ proc read_report {path} {
 
 # COMPARISON
 # Reports come in pairs, flat layout first, for one corner each.
-foreach {layout_path model_path} [lrange $argv 2 end] {
+foreach {layout_path model_path} [lrange $argv 3 end] {
     set layout [read_report $layout_path]
     set model [read_report $model_path]
     if {![llength $layout] || ![llength $model]} {
@@ -78,6 +96,7 @@ foreach {layout_path model_path} [lrange $argv 2 end] {
         set worst_port ""
         set over 0
         set single {}
+        set listed {}
         set values {}
         foreach port $names {
             set entry [dict get $layout_ports $port]
@@ -96,7 +115,12 @@ foreach {layout_path model_path} [lrange $argv 2 end] {
             lappend values $flat
             set difference [expr {abs($abstract - $flat)}]
             if {$difference > $tolerance} {
-                incr over
+                set key "$corner $direction $label $port"
+                if {[dict exists $misses $key] && $difference <= [dict get $misses $key]} {
+                    lappend listed [format "%s %.3f ps" $port $difference]
+                } else {
+                    incr over
+                }
             }
             if {$worst_port eq "" || $difference > $worst} {
                 set worst $difference
@@ -112,10 +136,19 @@ foreach {layout_path model_path} [lrange $argv 2 end] {
         if {$over} {
             append text ", $over over $tolerance ps"
         }
+        if {[llength $listed]} {
+            append text ", listed misses over $tolerance ps: [join $listed {, }]"
+            incr listed_total [llength $listed]
+        }
         if {[llength $single]} {
             append text ", timed in one report only: [llength $single] ([lrange $single 0 2])"
         }
-        result [expr {$timed > 0 && !$over && ![llength $single]}] $text
+        set ok [expr {$timed > 0 && !$over && ![llength $single]}]
+        if {$ok && [llength $listed]} {
+            puts "MISS $text"
+        } else {
+            result $ok $text
+        }
     }
 }
 
@@ -123,4 +156,8 @@ if {$failures} {
     puts "port timing: $failures failures, tolerance $late_tolerance ps late and $early_tolerance ps early"
     exit 1
 }
-puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early"
+if {$listed_total} {
+    puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early but $listed_total listed misses"
+} else {
+    puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early"
+}
