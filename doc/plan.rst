@@ -271,6 +271,87 @@ model against 64 today, so we keep the crossbar that sees both entries. When
 every port sends to its own bank, as in the workload run's further phase,
 each bank reaches 1.000.
 
+Reported results
+----------------
+
+Both results come from the layout of commit 2485373 (RTL freeze ded04df),
+built from a clean checkout for sign-off run signoff_03.
+
+The lookup latency is counted by the testbench's latency run, in which ports
+00 and 15 each write a line of every bank whose sharers sit on far ports. The
+same run on the RTL and on the routed netlist (zero delay, ``make
+latency-rtl`` and ``make latency-gates``) prints the same rows:
+
+.. list-table:: Lookup latency in cycles, bound 8
+   :header-rows: 1
+
+   * - Writer
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+     - Source
+   * - Port 00
+     - 8
+     - 8
+     - 8
+     - 8
+     - RTL and routed netlist
+   * - Port 15
+     - 8
+     - 8
+     - 8
+     - 8
+     - RTL and routed netlist
+
+Both print ``FIGURE lookup_latency 8``.
+
+The per-bank slack (``make bank-slack``) is read from the routed layout with
+extracted parasitics, setup at the slow corner and hold at the fast one, in
+a session of its own for each. Crossbar to bank runs from the ingress and
+crossbar registers into the bank's side FIFOs, bank to egress from the
+bank's registers into the egress and the snoop queues.
+
+.. list-table:: Worst slack in ps, no failing endpoint
+   :header-rows: 1
+
+   * - Bank
+     - Crossbar to bank, setup
+     - Crossbar to bank, hold
+     - Bank to egress, setup
+     - Bank to egress, hold
+   * - 0
+     - 37.5
+     - 46.2
+     - 125.2
+     - 39.8
+   * - 1
+     - 42.0
+     - 53.7
+     - 105.1
+     - 40.1
+   * - 2
+     - 42.0
+     - 45.4
+     - 106.0
+     - 44.2
+   * - 3
+     - 45.0
+     - 43.5
+     - 75.2
+     - 26.3
+
+The worst path of each kind:
+
+- crossbar to bank, setup: ``g_port[2].u_ingress.second_entry[61]`` to
+  ``g_bank[0].u_bank.west_fifo_head_q[39]``, 37.5 ps;
+- crossbar to bank, hold: ``g_port[7].u_ingress.second_entry[26]`` to
+  ``g_bank[3].u_bank.west_fifo_tail_q[26]``, 43.5 ps;
+- bank to egress, setup: ``g_bank[3].u_bank.cand_addr_q[44]`` to
+  ``u_egress.multicast_addr[1]``, 75.2 ps;
+- bank to egress, hold: ``g_bank[3].u_bank.cand_addr_q[26]`` to
+  ``u_egress.multicast_addr[26]``, 26.3 ps.
+
 Bank hash
 ---------
 

@@ -76,14 +76,14 @@ fast corner for hold):
    setup  p10_req_data[10] -> g_port[10].u_ingress.second_entry[62]   +25.16 ps
    hold   ahb_hwdata[27]   -> u_owner.staging[27]                     +4.51 ps
 
-The crossbar-to-bank setup slack of route_06a was 63.1, 57.3, 74.3 and
-61.7 ps for banks 0 to 3 at the slow corner with extracted parasitics
-(``make bank-slack``), against the plan's estimate of 20 to 35 ps lost from
-52.7 ps. The stage gained where the plan expected a loss, because the
-placer and the repair moved with the new netlist. The figures of route_06b
-come from the sign-off run of its commit. Global route stayed on free tracks
-everywhere, with fewer tracks over the reserve than before. The change is
-accepted.
+The crossbar-to-bank setup slack at the slow corner with extracted
+parasitics (``make bank-slack``) was 63.1, 57.3, 74.3 and 61.7 ps for banks 0
+to 3 in route_06a, and 37.5, 42.0, 42.0 and 45.0 ps in route_06b, whose
+larger hold repair put buffers on the crossbar's short paths. The plan
+expected 52.7 ps less 20 to 35 ps. Both stay above the 10 ps of the
+acceptance criteria. Global route stayed on free tracks everywhere, with
+fewer tracks over the reserve than before. The change is accepted with
+route_06b, the layout of the sign-off run of its commit.
 
 Not checked here
 ----------------
