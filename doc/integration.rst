@@ -9,11 +9,12 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The design is not signed off yet. The static IR drop from the bump feed
-misses its limit, and the scan ports have no functional-mode budget in the
-specification's limits. Both are open items of the project. The views
-described here come from a development layout (run handoff_01), so every
-figure that follows the layout will change with the final one.
+The views and every layout figure below come from the release candidate,
+commit 2485373 (RTL freeze ded04df, layout as in run route_06b), in run
+handoff_02. The design is not signed off yet. No sign-off result of the
+release candidate is recorded, and the goal for the table access rate under
+spread traffic is still open (*Mackenzie-BIR plan*, section
+"Throughput under spread traffic").
 
 Pins
 ----
@@ -94,26 +95,24 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 119.7 mW with the macro power above, about 8.5 mA a bump (run
-       signoff_01)
+     - 121.55 mW with the macro power above, about 8.7 mA a bump
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 9.80% on ``VDD`` (68.6 mV) and 11.44% on ``VSS`` (80.1 mV), against a
-       limit of 3% (run signoff_01, open)
+     - 1.88% on ``VDD`` (13.2 mV) and 1.78% on ``VSS`` (12.5 mV), against a
+       limit of 3%
 
-The drop was measured on the route_05 layout. The worst points are
-sharer-table ways of the north-east and south-west banks, between bump
-columns. Fed over all 33 M9 straps of each rail, the same grid met the 3%
-limit in that run (no figure was recorded). The drop depends on where the
-bump array falls on the block, so an array that is moved against the
-positions above invalidates the result. The grid in use misses the limit
-and is an open item (*Mackenzie-BIR plan*, section "Power grid").
+The power and drop figures are those of run signoff_02 (the layout before
+the ingress change), whose grid the release candidate keeps unchanged.
+The worst point of both rails is the payload RAM (run grid_02, the same
+layout). The drop depends on where the bump array falls on the block, so an
+array that is moved against the positions above invalidates the result. The grid is described in
+*Mackenzie-BIR plan*, section "Power grid".
 
 Clock
 -----
 
 Every register, clock gate and RAM runs on ``clk``, and the tree starts at
-the south pin. The figures below were measured on the development layout
-(run handoff_01, ``make port-skew`` and the Liberty models).
+the south pin. The figures below were measured on the release candidate's
+layout (run handoff_02, ``make port-skew`` and the Liberty models).
 
 .. list-table::
    :header-rows: 1
@@ -123,18 +122,18 @@ the south pin. The figures below were measured on the development layout
      - Fast corner
    * - Clock arrival at the port registers, min, mean and max (derates
        included)
-     - 314.8, 328.7, 343.3 ps
-     - 180.0, 189.5, 198.0 ps
+     - 332.0, 343.5, 354.4 ps
+     - 190.1, 196.7, 208.1 ps
    * - Port-register skew (target 30 ps)
-     - 28.5 ps
-     - 17.9 ps
+     - 22.4 ps
+     - 18.1 ps
    * - Liberty clock tree path at 0 ps clock slew, rising, min and max
-       (no derates; the max ends at a RAM clock pin)
-     - 256.2, 312.4 ps
-     - 151.3, 189.6 ps
+       (no derates)
+     - 266.6, 312.4 ps
+     - 160.0, 195.2 ps
    * - ``clk`` pin capacitance
-     - 10.9 fF
-     - 10.9 fF
+     - 13.1 fF
+     - 13.3 fF
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the edge at ``clk``. The functional budgets are fixed by the
@@ -152,22 +151,22 @@ specification's limits. To place them against the edge at the block's
      - Block needs, fast
    * - Host inputs (``pNN_*``)
      - 0 to 500 ps
-     - 328.7 to 828.7 ps
-     - 254.2 to 843.3 ps
-     - 189.5 to 689.5 ps
-     - 156.5 to 894.5 ps
+     - 343.5 to 843.5 ps
+     - 271.3 to 845.9 ps
+     - 196.7 to 696.7 ps
+     - 163.5 to 905.4 ps
    * - AHB-Lite inputs, ``tick``, ``rst_n``
      - 0 to 350 ps
-     - 328.7 to 678.7 ps
-     - 260.0 to 723.6 ps
-     - 189.5 to 539.5 ps
-     - 149.6 to 823.7 ps
+     - 343.5 to 693.5 ps
+     - 276.7 to 736.8 ps
+     - 196.7 to 546.7 ps
+     - 165.4 to 828.3 ps
    * - ``scan_in``
      - 0 to 350 ps
-     - 328.7 to 678.7 ps
-     - 225.5 to 888.2 ps
-     - 189.5 to 539.5 ps
-     - 140.0 to 936.0 ps
+     - 343.5 to 693.5 ps
+     - 191.4 to 879.0 ps
+     - 196.7 to 546.7 ps
+     - 124.4 to 933.7 ps
 
 .. list-table:: Outputs in functional mode, times after the edge at ``clk``
    :header-rows: 1
@@ -180,33 +179,35 @@ specification's limits. To place them against the edge at the block's
      - Budget needs, fast
    * - Host outputs (``pNN_*``)
      - 480 ps
-     - 346.4 to 607.9 ps
-     - 336.7 to 770.7 ps
-     - 203.3 to 350.0 ps
-     - 197.5 to 631.5 ps
+     - 364.1 to 653.4 ps
+     - 351.5 to 785.5 ps
+     - 208.4 to 377.5 ps
+     - 204.7 to 638.7 ps
    * - AHB-Lite outputs
      - 350 ps
-     - 393.1 to 677.9 ps
-     - 336.7 to 900.7 ps
-     - 223.8 to 351.6 ps
-     - 197.5 to 761.5 ps
+     - 440.1 to 748.0 ps
+     - 351.5 to 915.5 ps
+     - 250.2 to 392.8 ps
+     - 204.7 to 768.7 ps
    * - ``scan_out``
      - 350 ps
-     - 465.5 to 700.1 ps
-     - 336.7 to 900.7 ps
-     - 253.6 to 380.2 ps
-     - 197.5 to 761.5 ps
+     - 454.1 to 735.0 ps
+     - 351.5 to 915.5 ps
+     - 253.9 to 410.2 ps
+     - 204.7 to 768.7 ps
 
 "Block needs" is the earliest change that holds every input register
 (worst hold plus the 8 ps hold uncertainty) and the latest arrival that
 meets setup (952 ps less the 30 ps setup uncertainty and the worst setup
 time), with no driving cell on the inputs. "Block gives" is the range of
-the early and late clock-to-output into 5 fF. The mean arrival is the late
-one of ``make port-skew``. The SDC's reference register, which lies nearest
-the mean, can differ from it by a few picoseconds. The tightest points are
-the host inputs' setup at the slow corner (14.6 ps inside the budget) and
-the host outputs' early clock-to-output at the fast corner (5.8 ps). In
-shift mode every port has 3 ns from the mean arrival, at a 10 ns period.
+the early and late clock-to-output into 5 fF. Both come from flat timing of
+the routed block. The mean arrival is the late one of ``make port-skew``.
+The SDC's reference register, which lies nearest the mean, can differ from
+it by a few picoseconds. The tightest points are the host inputs' setup at
+the slow corner (2.4 ps inside the budget, at ``p10_req_data[10]``) and the
+host outputs' early clock-to-output at the fast corner (3.7 ps, at
+``p07_snp_data[41]``). In shift mode every port has 3 ns from the mean
+arrival, at a 10 ns period.
 
 The Liberty models are timed with a propagated clock. Under an ideal clock
 the timer takes the block's own tree off every arc. Their clock-to-output
@@ -228,8 +229,11 @@ entry invalid and every ownership entry to its reset value, which takes 256
 cycles plus the two reset stages. Register accesses are served meanwhile,
 and table-window accesses get wait states. Then ``STATUS[0]`` rises, every
 ``pNN_req_ready`` rises and each port receives its four acknowledgment
-credits, one a cycle on ``pNN_ack_credit``. A host may send its first
-request in the first cycle in which its ``pNN_req_ready`` is high. The
+credits, one a cycle on ``pNN_ack_credit``. In the gate-level reset check
+of the routed netlist, ``pNN_req_ready`` rose on every port 260 cycles after
+``rst_n`` rose, with a reset of 4 cycles (run handoff_02). A host may send
+its first request in the first cycle in which its ``pNN_req_ready`` is
+high. The
 hosts must be reset with the slice. See *Mackenzie-BIR interface*, section
 "Reset and initialization", and *Mackenzie-BIR plan*, section "Clocking and
 reset".
@@ -262,7 +266,7 @@ The block has full scan in 16 chains, from ``scan_in[k]`` to
 functional operation, as both Liberty models assume. In shift mode the
 RAM chip enables are held off. Shift runs at 100 MHz.
 
-.. list-table:: Chains on the development layout (run handoff_01, scan check)
+.. list-table:: Chains of the routed netlist (run handoff_02, scan check)
    :header-rows: 1
 
    * - Chains
@@ -307,8 +311,8 @@ The views are built by ``make handoff`` into ``build/handoff``, whose
      - routed netlist without fill, decap and tap cells
      - all
    * - ``mackenzie_bir.spef``
-     - parasitics of the routed layout (the sign-off run's once one is newer
-       than the layout)
+     - parasitics of the routed layout from the project's extraction (the
+       sign-off run's once one is newer than the layout)
      - one extraction for both corners
    * - ``mackenzie_bir_func.sdc``, ``mackenzie_bir_shift.sdc``
      - constraints of the block, port budgets against the register nearest
@@ -321,7 +325,7 @@ The views are built by ``make handoff`` into ``build/handoff``, whose
 Each Liberty model was written in a session of its own, with one corner's
 libraries, from the functional SDC without its ``set_driving_cell`` lines.
 
-.. list-table:: Checks of the views (run handoff_01)
+.. list-table:: Checks of the views (run handoff_02)
    :header-rows: 1
 
    * - Check
@@ -335,15 +339,44 @@ libraries, from the functional SDC without its ``set_driving_cell`` lines.
    * - Each Liberty and the abstract in a top with one placed instance,
        every port's setup, hold and clock-to-output against flat timing of
        the routed block
-     - within 4.3 ps (setup) and 0.6 ps (hold and early clock-to-output)
-       at both corners, against tolerances of 5 ps and 1.3 ps
+     - within the tolerances of 5 ps (setup and late clock-to-output) and
+       1.3 ps (hold and early clock-to-output) at both corners, except two
+       listed misses of the slow model (below)
+
+Apart from the two misses, the largest differences are 2.23 ps for setup
+(``p00_cpl_ready``, fast corner), 0.99 ps for the late clock-to-output, 0.72
+ps for the early clock-to-output and 0.01 ps for hold. The two misses are
+listed in the flow with their bound, and their cause in the model's tables
+was not found.
+
+.. list-table:: Listed misses of the slow Liberty model (run handoff_02)
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Flat timing
+     - Model
+     - Effect at the top
+   * - ``p07_cpl_ready``
+     - input setup
+     - 14.79 ps
+     - 9.49 ps
+     - The model asks 5.30 ps too little setup. Add 5.3 ps to the port's
+       setup requirement at the slow corner.
+   * - ``p02_cpl_data[9]``
+     - early clock-to-output
+     - 511.96 ps
+     - 510.64 ps
+     - The model gives the output 1.32 ps earlier than flat timing, which
+       makes the top's hold check at this port pessimistic by that amount.
+       No allowance is needed for hold.
 
 Not checked
 -----------
 
-- The views are of a development layout, not of a signed-off one. DRC and
-  LVS of this layout were not run, and the drop figures come from the
-  route_05 layout.
+- No sign-off result of the release candidate's layout is recorded yet.
+  Its DRC, LVS and drop will come from its sign-off run. The drop figures
+  above are those of run signoff_02.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
   shift timing at the top was not checked. It can be timed flat with the
   netlist, the SPEF and the shift SDC.
@@ -351,7 +384,12 @@ Not checked
   from the top was not tried.
 - The RAM models have typical timing only, at both corners. No port path
   passes through a RAM, but the models' internal paths and their minimum
-  period (917.3 ps slow, 625.5 ps fast) are estimates, as are the power and
+  period (920.5 ps slow, 641.8 ps fast) are estimates, as are the power and
   drop figures, which take the RAMs' typical power.
-- The scan ports have no functional-mode budget in the specification's
-  limits. The SDC gives them the 350 ps of the AHB-Lite ports beside them.
+- The kit has one set of RC figures, so the fast Liberty model was written
+  with the same parasitics as the slow one, those of the slow corner.
+- Two ports of the slow model are past the port-timing tolerance (see
+  "Views"), with their cause not found.
+- The reset and scan checks of the routed netlist are zero-delay gate-level
+  simulations. They show function, reset values and chain order, not
+  timing.

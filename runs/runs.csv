@@ -39,3 +39,4 @@ place_09,placement of the ingress change (die widened by the utilization target)
 place_10,placement of the ingress change in the frozen core,4,89695,14720,39118,,-16.0,-42.6,-5.3,,,route_06_ingress.rst
 route_06a,finished layout of the ingress change (hold margin 10 ps),4,99949,,39118,,37.4,0.0,-1.5,297 tracks over the reserve (free tracks),0,route_06_ingress.rst
 route_06b,finished layout of the ingress change (hold margin 15 ps),4,102400,,39118,,25.2,0.0,4.5,313 tracks over the reserve (free tracks),0,route_06_ingress.rst
+handoff_02,hand-off views and port timing of the release candidate (commit 2485373; 2 listed misses),4,102400,,39118,,,,,,,handoff_02.rst
