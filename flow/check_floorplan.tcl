@@ -219,13 +219,14 @@ foreach inst [$block getInsts] {
         continue
     }
     # The enable reaches the flops through repair's tree of buffers and
-    # inverter pairs.
+    # inverter pairs. Timing repair also uses the kit's clock inverters
+    # (CKINVDC) there.
     set inversions 0
     set depth 0
     set driver [$net getFirstOutput]
     while {$net ne $scan_enable && $driver ne "NULL" && [incr depth] < 64} {
         set master [[[$driver getInst] getMaster] getName]
-        if {[string match INV* $master]} {
+        if {[string match INV* $master] || [string match CKINVDC* $master]} {
             incr inversions
         } elseif {![string match BUF* $master]} {
             break
