@@ -40,3 +40,6 @@ place_10,placement of the ingress change in the frozen core,4,89695,14720,39118,
 route_06a,finished layout of the ingress change (hold margin 10 ps),4,99949,,39118,,37.4,0.0,-1.5,297 tracks over the reserve (free tracks),0,route_06_ingress.rst
 route_06b,finished layout of the ingress change (hold margin 15 ps),4,102400,,39118,,25.2,0.0,4.5,313 tracks over the reserve (free tracks),0,route_06_ingress.rst
 handoff_02,hand-off views and port timing of the release candidate (commit 2485373; 2 listed misses),4,102400,,39118,,,,,,,handoff_02.rst
+signoff_03,full sign-off of commit 2485373 (SIGNOFF FAIL: electrical; ten checks stopped on a full disk),4,102400,16251,39118,,30.1,0.0,3.6,313 tracks over the reserve (free tracks),0,signoff_03.rst
+signoff_03b,rerun of mutants gatesim and drc on the signoff_03 build (all pass),4,,,,,,,,,,signoff_03.rst
+signoff_03c,rerun of power ir routing and the constraint audits on the signoff_03 build (power ir routing pass; audits unfinished),4,,,,,,,,,,signoff_03.rst

@@ -1,16 +1,12 @@
 name,figure,value
 mackenzie_bir,bench_lookup_latency,8
 mackenzie_bir,bench_multicast_rate,1
-mackenzie_bir,bench_table_access_rate,0.893
-mackenzie_bir,cell_area_um2,16008.3
+mackenzie_bir,bench_table_access_rate,0.928
+mackenzie_bir,cell_area_um2,16251
 mackenzie_bir,core_area_um2,39118.3
 mackenzie_bir,die_area_um2,40855.7
-mackenzie_bir,excepted_endpoints,0
-mackenzie_bir,exceptions,2
-mackenzie_bir,hold_slack_ns,0.007788
+mackenzie_bir,hold_slack_ns,0.003628
 mackenzie_bir,period_ns,0.952
-mackenzie_bir,power_mw,121.547
-mackenzie_bir,setup_slack_ns,0.0281
-mackenzie_bir,synth_cells,77496
-mackenzie_bir,timed_endpoints,91572
-mackenzie_bir,wire_length_um,836096
+mackenzie_bir,setup_slack_ns,0.030081
+mackenzie_bir,synth_cells,79245
+mackenzie_bir,wire_length_um,861922
