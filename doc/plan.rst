@@ -379,7 +379,10 @@ output), so we hold their spread to 30 ps at both corners, checked by
 ``make port-skew`` on the extracted layout. A gated branch (clock gate and
 its buffer in series) reaches its flops 25 to 30 ps after a plain leaf
 unless the tree builder is bound, and routing adds about 5 ps, so the tree
-is built to a 20 ps limit (run cts_02).
+is built to a 20 ps limit (run cts_02). After the tree, setup is repaired to
+a 10 ps margin and hold to 15 ps, because routing took up to 11.5 ps of hold
+from the AHB-Lite data inputs (run route_06). Sign-off reads 3.6 ps of hold
+at the fast corner on those inputs (run signoff_03).
 
 ``rst_n`` passes two register stages. Stage one forces every ready, valid and
 credit output low, one cycle before stage two resets the logic behind the
@@ -517,7 +520,9 @@ Main sizes:
      - 177.55 x 220.32 um
      - (13,781 + 11,845) / 0.66 = 38,827 um2, height 1.24 times the width, on
        the site and row grid (0.432 um by 2.16 um); starting utilization
-       65.5%
+       65.5%. The flow keeps this core (``CORE_SIZE``) for later netlists:
+       the netlist of commit ded04df (13,997 um2 of cells) fills it to
+       66.1%
    * - Die
      - 181.87 x 224.64 um (40,855 um2)
      - core and a 2.16 um margin on each side
