@@ -381,8 +381,14 @@ its buffer in series) reaches its flops 25 to 30 ps after a plain leaf
 unless the tree builder is bound, and routing adds about 5 ps, so the tree
 is built to a 20 ps limit (run cts_02). After the tree, setup is repaired to
 a 10 ps margin and hold to 15 ps, because routing took up to 11.5 ps of hold
-from the AHB-Lite data inputs (run route_06). Sign-off reads 3.6 ps of hold
-at the fast corner on those inputs (run signoff_03).
+from the AHB-Lite data inputs (run route_06). Detailed routes still move
+the arrivals: the ownership table's staging registers are clocked about
+26 ps after the mean arrival that the port budgets count from, and run
+route_07b kept only 0.7 ps of hold there at the fast corner. So the routed
+layout gets one more hold repair, on its own extracted parasitics, to a
+10 ps margin with ``scan_en`` free, and only the changed nets are routed
+again (``flow/eco_hold.tcl``; run route_07c: 2,195 buffers, sign-off hold
+13.5 ps, setup 34.3 ps).
 
 ``rst_n`` passes two register stages. Stage one forces every ready, valid and
 credit output low, one cycle before stage two resets the logic behind the
@@ -399,6 +405,16 @@ chains of about equal length are stitched by location after the first global
 placement, with their ports on the south edge. No chain ends on a
 synchronizer stage (the design has none). In shift mode the SRAM chip enables
 are held off by ``scan_en`` in the SRAM wrappers. Shift runs at 100 MHz.
+
+``scan_en`` gets its buffer tree at placement and again after global route.
+Timing repair may rebuffer that tree for the flow's own view, and one such
+buffer drove 32 scan-enable pins spread over 155 um, which detailed routes
+took to 0.356 ns of slew against 0.32 ns (run signoff_03). After global
+route every net of the tree whose sinks span more than 50 um (half
+perimeter) or number more than 40 is therefore cut by bisection into local
+groups, each with a ``BUFx4`` of its own (``flow/scan_enable_split.tcl``;
+444 buffers in run route_07b), before the tree's slew repair. The worst
+scan-enable slew is then 0.258 ns at the slow corner (run route_07c).
 
 Size
 ----

@@ -5,16 +5,23 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # detailed routing.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# After global routing the scan enable tree is repaired again (its nets are
-# held by case analysis, so the stage's own repair skips them), and the
-# stage is saved.
+# After global routing the scan enable tree's leaf nets are cut into local
+# groups, the tree is repaired again (its nets are held by case analysis,
+# so the stage's own repair skips them), and the stage is saved.
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/global_route_hook.tcl
 export SAVE_HOOK_TCL                = $(PROJECT_DIR)/flow/save_hook.tcl
+export SCAN_ENABLE_SPLIT_TCL        = $(PROJECT_DIR)/flow/scan_enable_split.tcl
 export SCAN_ENABLE_ROUTE_TCL        = $(PROJECT_DIR)/tools/route_scan_enable.tcl
 
 # DETAILED ROUTE
+# After detailed routing, hold is repaired once more on the extracted
+# layout, to a margin of ECO_HOLD_MARGIN ps at the fast corner, and only the
+# changed nets are routed again (flow/eco_hold.tcl); then the stage is saved.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/save_hook.tcl
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/detail_route_hook.tcl
+export ECO_HOLD_TCL                 = $(PROJECT_DIR)/flow/eco_hold.tcl
+export ECO_HOLD_MARGIN              = 10
+export ECO_SDC                      = $(PROJECT_DIR)/constraints/func.sdc
 
 # FINISHING
 # The flow's own drop analysis is left out: the platform gives M8 and M9 no

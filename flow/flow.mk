@@ -102,7 +102,8 @@ ORFS_LATE = $(ORFS) RESULTS_DIR=$(LATE_DIR) LOG_DIR=$(LATE_DIR)/logs \
 	REPORTS_DIR=$(LATE_DIR)/reports OBJECTS_DIR=$(LATE_DIR)/objects \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk
 LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.tcl \
-	$(PROJECT_DIR)/flow/global_route_hook.tcl $(PROJECT_DIR)/tools/route_scan_enable.tcl
+	$(PROJECT_DIR)/flow/global_route_hook.tcl $(PROJECT_DIR)/flow/scan_enable_split.tcl \
+	$(PROJECT_DIR)/tools/route_scan_enable.tcl
 
 .PHONY: scan cts global-route route equivalence equivalence-route
 
@@ -148,10 +149,12 @@ $(BUILD_DIR)/route/global.def: $(BUILD_DIR)/cts/$(DESIGN).def $(STAMPS)/global_r
 # reads (build/flow/6_final.*).
 route: $(LATE_DIR)/6_final.gds
 
-$(eval $(call content_stamp,route,$(LATE_SCRIPTS) $(PROJECT_DIR)/flow/final_summary.tcl))
+$(eval $(call content_stamp,route,$(LATE_SCRIPTS) $(PROJECT_DIR)/flow/final_summary.tcl \
+	$(PROJECT_DIR)/flow/detail_route_hook.tcl $(PROJECT_DIR)/flow/eco_hold.tcl $(FUNC_SDC)))
 $(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def $(STAMPS)/route.sha
 	$(ORFS_LATE) do-5_2_route SAVE_AS=$(BUILD_DIR)/route/$(DESIGN) > $(BUILD_DIR)/route/detailed.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/route/detailed.log; exit 1; }
+	cat $(BUILD_DIR)/route/eco_hold.summary
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/route/fill.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/route/fill.log; exit 1; }
 	$(ORFS_LATE) do-finish > $(BUILD_DIR)/route/finish.log 2>&1 \

@@ -1,0 +1,2 @@
+source $::env(ECO_HOLD_TCL)
+source $::env(SAVE_HOOK_TCL)
