@@ -43,3 +43,6 @@ handoff_02,hand-off views and port timing of the release candidate (commit 24853
 signoff_03,full sign-off of commit 2485373 (SIGNOFF FAIL: electrical; ten checks stopped on a full disk),4,102400,16251,39118,,30.1,0.0,3.6,313 tracks over the reserve (free tracks),0,signoff_03.rst
 signoff_03b,rerun of mutants gatesim and drc on the signoff_03 build (all pass),4,,,,,,,,,,signoff_03.rst
 signoff_03c,rerun of power ir routing and the constraint audits on the signoff_03 build (power ir routing pass; audits unfinished),4,,,,,,,,,,signoff_03.rst
+route_07a,scan-enable tree nets cut at 40 um or 16 sinks,4,104435,,39118,,25.0,0.0,1.8,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
+route_07b,scan-enable tree nets cut at 50 um or 40 sinks,4,102844,,39118,,24.9,0.0,0.9,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
+route_07c,route_07b with hold repair on the routed layout (10 ps),4,105039,,39118,,24.8,0.0,14.5,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
