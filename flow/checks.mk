@@ -109,12 +109,16 @@ MODEL_SDC     = $(CHECK_DIR)/model.sdc
 # PORT TIMING OF THE VIEWS
 # Each corner's Liberty, read with the abstract into a top that places one
 # instance, must give every port the setup, hold and clock-to-output that
-# flat timing of the routed block gives. A model may take a sixth of the
-# clock uncertainty of the check that its figure feeds: 5 ps of the 30 ps
-# for setup and the late clock-to-output, 1.3 ps of the 8 ps for hold and
-# the early clock-to-output.
+# flat timing of the routed block gives. On the optimistic side a model
+# may take a sixth of the clock uncertainty of the check that its figure
+# feeds: 5 ps of the 30 ps for setup and the late clock-to-output, 1.3 ps of
+# the 8 ps for hold and the early clock-to-output. On the pessimistic side,
+# which hides no miss at the top, it may take the whole uncertainty.
 LATE_TOLERANCE_PS  = 5
 EARLY_TOLERANCE_PS = 1.3
+LATE_PESSIMISM_PS  = 30
+EARLY_PESSIMISM_PS = 8
+COMPARE_BOUNDS     = $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(LATE_PESSIMISM_PS) $(EARLY_PESSIMISM_PS)
 TIMING_MISSES      = $(PROJECT_DIR)/flow/handoff_timing_misses.txt
 TIMING_DIR = $(CHECK_DIR)/port_timing
 
@@ -164,7 +168,7 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	    $(call timing_session,layout,$$corner,$(TIMING_DIR)/layout_$$corner.txt,CHECK_SPEF=$$spef); \
 	    $(call timing_session,model,$$corner,$(TIMING_DIR)/model_$$corner.txt,HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(TIMING_DIR)); \
 	done
-	tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(TIMING_MISSES) \
+	tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(COMPARE_BOUNDS) $(TIMING_MISSES) \
 	    $(TIMING_DIR)/layout_slow.txt $(TIMING_DIR)/model_slow.txt $(TIMING_DIR)/layout_fast.txt $(TIMING_DIR)/model_fast.txt \
 	    > $(REPORT_DIR)/port_timing.txt; status=$$?; cat $(REPORT_DIR)/port_timing.txt; exit $$status
 
@@ -198,9 +202,9 @@ handoff-timing-bad: $(TIMING_DIR)/layout_fast.txt
 	$(call check_session,handoff_model.tcl,handoff_bad_fast,CHECK_CORNER=fast CHECK_SDC=$(MODEL_SDC) \
 	    CHECK_SPEF= HANDOFF_DIR=$(BAD_TIMING_DIR))
 	$(call timing_session,model,fast,$(BAD_TIMING_DIR)/model_fast.txt,HANDOFF_DIR=$(BAD_TIMING_DIR) TOP_DIR=$(BAD_TIMING_DIR))
-	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_fast.txt \
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(COMPARE_BOUNDS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_fast.txt \
 	    > $(BAD_TIMING_DIR)/estimated.log; then echo "handoff_compare.tcl passed a model without parasitics"; exit 1; fi
 	grep '^FAIL' $(BAD_TIMING_DIR)/estimated.log
-	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(LATE_TOLERANCE_PS) $(EARLY_TOLERANCE_PS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_slow.txt \
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(COMPARE_BOUNDS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_slow.txt \
 	    > $(BAD_TIMING_DIR)/missing.log; then echo "handoff_compare.tcl passed a missing report"; exit 1; fi
 	grep '^FAIL' $(BAD_TIMING_DIR)/missing.log

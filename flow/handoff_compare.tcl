@@ -1,8 +1,16 @@
-lassign $argv late_tolerance early_tolerance misses_path
+# PORT TIMING OF THE VIEWS AGAINST FLAT TIMING
+# A model figure may err on the optimistic side (less setup or hold asked,
+# an earlier late clock-to-output, a later early one: the side that
+# hides a miss at the top) by at most LATE_PS for setup and the late
+# clock-to-output and EARLY_PS for hold and the early clock-to-output. On
+# the pessimistic side it may err by at most LATE_PESSIMISM_PS and
+# EARLY_PESSIMISM_PS, which waste margin at the top but hide nothing.
+lassign $argv late_tolerance early_tolerance late_pessimism early_pessimism misses_path
 set failures 0
 if {![string is double -strict $late_tolerance] || ![string is double -strict $early_tolerance]
-        || [llength $argv] < 5 || [llength $argv] % 2 != 1} {
-    puts "FAIL usage: handoff_compare.tcl LATE_PS EARLY_PS MISSES LAYOUT_REPORT MODEL_REPORT ..."
+        || ![string is double -strict $late_pessimism] || ![string is double -strict $early_pessimism]
+        || [llength $argv] < 7 || [llength $argv] % 2 != 1} {
+    puts "FAIL usage: handoff_compare.tcl LATE_PS EARLY_PS LATE_PESSIMISM_PS EARLY_PESSIMISM_PS MISSES LAYOUT_REPORT MODEL_REPORT ..."
     exit 1
 }
 
@@ -67,7 +75,7 @@ proc read_report {path} {
 
 # COMPARISON
 # Reports come in pairs, flat layout first, for one corner each.
-foreach {layout_path model_path} [lrange $argv 3 end] {
+foreach {layout_path model_path} [lrange $argv 5 end] {
     set layout [read_report $layout_path]
     set model [read_report $model_path]
     if {![llength $layout] || ![llength $model]} {
@@ -86,15 +94,20 @@ foreach {layout_path model_path} [lrange $argv 3 end] {
     }
 
     # Setup and the late clock-to-output meet the setup check, hold and the
-    # early clock-to-output the hold check.
-    foreach figure {{input 1 setup} {input 2 hold} {output 1 late} {output 2 early}} {
-        lassign $figure direction index label
+    # early clock-to-output the hold check. The sign turns the model's
+    # difference from flat timing into its optimism: a smaller setup, hold
+    # or late figure is optimistic, and a larger early figure.
+    foreach figure {{input 1 setup -1} {input 2 hold -1} {output 1 late -1} {output 2 early 1}} {
+        lassign $figure direction index label sign
         set tolerance [expr {$index == 1 ? $late_tolerance : $early_tolerance}]
+        set pessimism [expr {$index == 1 ? $late_pessimism : $early_pessimism}]
         set timed 0
         set untimed 0
         set worst 0.0
         set worst_port ""
         set over 0
+        set over_pessimistic 0
+        set worst_pessimism 0.0
         set single {}
         set listed {}
         set values {}
@@ -114,10 +127,17 @@ foreach {layout_path model_path} [lrange $argv 3 end] {
             incr timed
             lappend values $flat
             set difference [expr {abs($abstract - $flat)}]
-            if {$difference > $tolerance} {
+            set optimism [expr {$sign * ($abstract - $flat)}]
+            if {-$optimism > $worst_pessimism} {
+                set worst_pessimism [expr {-$optimism}]
+            }
+            if {-$optimism > $pessimism} {
+                incr over_pessimistic
+            }
+            if {$optimism > $tolerance} {
                 set key "$corner $direction $label $port"
-                if {[dict exists $misses $key] && $difference <= [dict get $misses $key]} {
-                    lappend listed [format "%s %.3f ps" $port $difference]
+                if {[dict exists $misses $key] && $optimism <= [dict get $misses $key]} {
+                    lappend listed [format "%s %.3f ps" $port $optimism]
                 } else {
                     incr over
                 }
@@ -133,8 +153,12 @@ foreach {layout_path model_path} [lrange $argv 3 end] {
             append text [format ", layout %.1f to %.1f ps, largest difference %.3f ps at %s" \
                 [lindex $values 0] [lindex $values end] $worst $worst_port]
         }
+        append text [format ", most pessimistic by %.3f ps" $worst_pessimism]
         if {$over} {
-            append text ", $over over $tolerance ps"
+            append text ", $over optimistic by over $tolerance ps"
+        }
+        if {$over_pessimistic} {
+            append text ", $over_pessimistic pessimistic by over $pessimism ps"
         }
         if {[llength $listed]} {
             append text ", listed misses over $tolerance ps: [join $listed {, }]"
@@ -143,7 +167,7 @@ foreach {layout_path model_path} [lrange $argv 3 end] {
         if {[llength $single]} {
             append text ", timed in one report only: [llength $single] ([lrange $single 0 2])"
         }
-        set ok [expr {$timed > 0 && !$over && ![llength $single]}]
+        set ok [expr {$timed > 0 && !$over && !$over_pessimistic && ![llength $single]}]
         if {$ok && [llength $listed]} {
             puts "MISS $text"
         } else {
@@ -153,11 +177,11 @@ foreach {layout_path model_path} [lrange $argv 3 end] {
 }
 
 if {$failures} {
-    puts "port timing: $failures failures, tolerance $late_tolerance ps late and $early_tolerance ps early"
+    puts "port timing: $failures failures, optimism at most $late_tolerance ps late and $early_tolerance ps early"
     exit 1
 }
 if {$listed_total} {
-    puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early but $listed_total listed misses"
+    puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early of optimism, $late_pessimism and $early_pessimism ps of pessimism, but $listed_total listed misses"
 } else {
-    puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early"
+    puts "port timing: every port within $late_tolerance ps late and $early_tolerance ps early of optimism, $late_pessimism and $early_pessimism ps of pessimism"
 }
