@@ -46,3 +46,4 @@ signoff_03c,rerun of power ir routing and the constraint audits on the signoff_0
 route_07a,scan-enable tree nets cut at 40 um or 16 sinks,4,104435,,39118,,25.0,0.0,1.8,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
 route_07b,scan-enable tree nets cut at 50 um or 40 sinks,4,102844,,39118,,24.9,0.0,0.9,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
 route_07c,route_07b with hold repair on the routed layout (10 ps),4,105039,,39118,,24.8,0.0,14.5,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
+ci_04,CI from a clean clone of 661fe56 (33 steps; 18 min),4,105039,,39118,,24.8,0.0,14.5,313 tracks over the reserve (free tracks),0,ci_04.rst
