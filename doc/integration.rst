@@ -9,12 +9,13 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The views and every layout figure below come from the release candidate,
-commit 2485373 (RTL freeze ded04df, layout as in run route_06b), in run
-handoff_02. The design is not signed off yet. No sign-off result of the
-release candidate is recorded, and the goal for the table access rate under
-spread traffic is still open (*Mackenzie-BIR plan*, section
-"Throughput under spread traffic").
+The views and every layout figure below come from release 1.0, commit
+661fe56 (RTL freeze ded04df, layout as in run route_07c), in run
+signoff_04: ``make signoff`` on a clean checkout, whose own checks build
+the views (``make handoff``) before the sign-off run. The design is not
+signed off: the goal for the table access rate under spread traffic is
+still open (*Mackenzie-BIR plan*, section "Throughput under spread
+traffic"), and the README gives the sign-off verdict.
 
 Pins
 ----
@@ -95,15 +96,15 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 121.55 mW with the macro power above, about 8.7 mA a bump
+     - 121.1 mW with the macro power above, about 8.65 mA a bump at 0.7 V
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 1.88% on ``VDD`` (13.2 mV) and 1.78% on ``VSS`` (12.5 mV), against a
+     - 1.90% on ``VDD`` (13.3 mV) and 1.76% on ``VSS`` (12.3 mV), against a
        limit of 3%
 
-The power and drop figures are those of run signoff_02 (the layout before
-the ingress change), whose grid the release candidate keeps unchanged.
-The worst point of both rails is the payload RAM (run grid_02, the same
-layout). The drop depends on where the bump array falls on the block, so an
+The power and drop figures are those of run signoff_04, on the released
+layout. The worst point of both rails was the payload RAM in run grid_02
+(the layout before the ingress change, same grid); it was not located
+again on the released layout. The drop depends on where the bump array falls on the block, so an
 array that is moved against the positions above invalidates the result. The grid is described in
 *Mackenzie-BIR plan*, section "Power grid".
 
@@ -112,7 +113,7 @@ Clock
 
 Every register, clock gate and RAM runs on ``clk``, and the tree starts at
 the south pin. The figures below were measured on the release candidate's
-layout (run handoff_02, ``make port-skew`` and the Liberty models).
+layout (run signoff_04, ``make port-skew`` and the Liberty models).
 
 .. list-table::
    :header-rows: 1
@@ -122,18 +123,18 @@ layout (run handoff_02, ``make port-skew`` and the Liberty models).
      - Fast corner
    * - Clock arrival at the port registers, min, mean and max (derates
        included)
-     - 332.0, 343.5, 354.4 ps
-     - 190.1, 196.7, 208.1 ps
+     - 333.0, 344.5, 355.8 ps
+     - 190.5, 197.1, 208.8 ps
    * - Port-register skew (target 30 ps)
-     - 22.4 ps
-     - 18.1 ps
+     - 22.8 ps
+     - 18.3 ps
    * - Liberty clock tree path at 0 ps clock slew, rising, min and max
        (no derates)
-     - 266.6, 312.4 ps
-     - 160.0, 195.2 ps
+     - 266.6, 312.5 ps
+     - 160.1, 195.4 ps
    * - ``clk`` pin capacitance
-     - 13.1 fF
-     - 13.3 fF
+     - 13.5 fF
+     - 13.7 fF
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the edge at ``clk``. The functional budgets are fixed by the
@@ -151,22 +152,22 @@ specification's limits. To place them against the edge at the block's
      - Block needs, fast
    * - Host inputs (``pNN_*``)
      - 0 to 500 ps
-     - 343.5 to 843.5 ps
-     - 271.3 to 845.9 ps
-     - 196.7 to 696.7 ps
-     - 163.5 to 905.4 ps
+     - 344.5 to 844.5 ps
+     - 250.5 to 846.8 ps
+     - 197.1 to 697.1 ps
+     - 146.7 to 902.3 ps
    * - AHB-Lite inputs, ``tick``, ``rst_n``
      - 0 to 350 ps
-     - 343.5 to 693.5 ps
-     - 276.7 to 736.8 ps
-     - 196.7 to 546.7 ps
-     - 165.4 to 828.3 ps
+     - 344.5 to 694.5 ps
+     - 240.0 to 738.5 ps
+     - 197.1 to 547.1 ps
+     - 147.8 to 829.4 ps
    * - ``scan_in``
      - 0 to 350 ps
-     - 343.5 to 693.5 ps
-     - 191.4 to 879.0 ps
-     - 196.7 to 546.7 ps
-     - 124.4 to 933.7 ps
+     - 344.5 to 694.5 ps
+     - 188.5 to 873.9 ps
+     - 197.1 to 547.1 ps
+     - 124.2 to 931.8 ps
 
 .. list-table:: Outputs in functional mode, times after the edge at ``clk``
    :header-rows: 1
@@ -179,22 +180,22 @@ specification's limits. To place them against the edge at the block's
      - Budget needs, fast
    * - Host outputs (``pNN_*``)
      - 480 ps
-     - 364.1 to 653.4 ps
-     - 351.5 to 785.5 ps
-     - 208.4 to 377.5 ps
-     - 204.7 to 638.7 ps
+     - 364.2 to 647.4 ps
+     - 352.5 to 786.5 ps
+     - 210.6 to 376.4 ps
+     - 205.1 to 639.1 ps
    * - AHB-Lite outputs
      - 350 ps
-     - 440.1 to 748.0 ps
-     - 351.5 to 915.5 ps
-     - 250.2 to 392.8 ps
-     - 204.7 to 768.7 ps
+     - 442.5 to 720.5 ps
+     - 352.5 to 916.5 ps
+     - 250.1 to 381.1 ps
+     - 205.1 to 769.1 ps
    * - ``scan_out``
      - 350 ps
-     - 454.1 to 735.0 ps
-     - 351.5 to 915.5 ps
-     - 253.9 to 410.2 ps
-     - 204.7 to 768.7 ps
+     - 448.2 to 738.5 ps
+     - 352.5 to 916.5 ps
+     - 251.2 to 410.0 ps
+     - 205.1 to 769.1 ps
 
 "Block needs" is the earliest change that holds every input register
 (worst hold plus the 8 ps hold uncertainty) and the latest arrival that
@@ -203,10 +204,13 @@ time), with no driving cell on the inputs. "Block gives" is the range of
 the early and late clock-to-output into 5 fF. Both come from flat timing of
 the routed block. The mean arrival is the late one of ``make port-skew``.
 The SDC's reference register, which lies nearest the mean, can differ from
-it by a few picoseconds. The tightest points are the host inputs' setup at
-the slow corner (2.4 ps inside the budget, at ``p10_req_data[10]``) and the
-host outputs' early clock-to-output at the fast corner (3.7 ps, at
-``p07_snp_data[41]``). In shift mode every port has 3 ns from the mean
+it by a few picoseconds, and sign-off times hold against that register's
+early arrival, which lies about 27 ps before the late mean at the fast
+corner, so the hold margins read from this table are larger than sign-off's
+(13.5 ps at worst, run signoff_04). The tightest points are the host
+inputs' setup at the slow corner (2.3 ps inside the budget, at
+``p01_req_data[10]``) and the host outputs' early clock-to-output at the
+fast corner (5.5 ps, at ``p15_snp_data[52]``). In shift mode every port has 3 ns from the mean
 arrival, at a 10 ns period.
 
 The Liberty models are timed with a propagated clock. Under an ideal clock
@@ -231,7 +235,7 @@ and table-window accesses get wait states. Then ``STATUS[0]`` rises, every
 ``pNN_req_ready`` rises and each port receives its four acknowledgment
 credits, one a cycle on ``pNN_ack_credit``. In the gate-level reset check
 of the routed netlist, ``pNN_req_ready`` rose on every port 260 cycles after
-``rst_n`` rose, with a reset of 4 cycles (run handoff_02). A host may send
+``rst_n`` rose, with a reset of 4 cycles (run signoff_04). A host may send
 its first request in the first cycle in which its ``pNN_req_ready`` is
 high. The
 hosts must be reset with the slice. See *Mackenzie-BIR interface*, section
@@ -266,7 +270,7 @@ The block has full scan in 16 chains, from ``scan_in[k]`` to
 functional operation, as both Liberty models assume. In shift mode the
 RAM chip enables are held off. Shift runs at 100 MHz.
 
-.. list-table:: Chains of the routed netlist (run handoff_02, scan check)
+.. list-table:: Chains of the routed netlist (run signoff_04, scan check)
    :header-rows: 1
 
    * - Chains
@@ -325,7 +329,7 @@ The views are built by ``make handoff`` into ``build/handoff``, whose
 Each Liberty model was written in a session of its own, with one corner's
 libraries, from the functional SDC without its ``set_driving_cell`` lines.
 
-.. list-table:: Checks of the views (run handoff_02)
+.. list-table:: Checks of the views (run signoff_04)
    :header-rows: 1
 
    * - Check
@@ -339,17 +343,19 @@ libraries, from the functional SDC without its ``set_driving_cell`` lines.
    * - Each Liberty and the abstract in a top with one placed instance,
        every port's setup, hold and clock-to-output against flat timing of
        the routed block
-     - within the tolerances of 5 ps (setup and late clock-to-output) and
-       1.3 ps (hold and early clock-to-output) at both corners, except two
-       listed misses of the slow model (below)
+     - optimistic by no more than 5 ps (setup and late clock-to-output) or
+       1.3 ps (hold and early clock-to-output), pessimistic by no more than
+       30 ps or 8 ps (the whole clock uncertainty), at both corners, except
+       one listed miss of the slow model (below)
 
-Apart from the two misses, the largest differences are 2.23 ps for setup
-(``p00_cpl_ready``, fast corner), 0.99 ps for the late clock-to-output, 0.72
-ps for the early clock-to-output and 0.01 ps for hold. The two misses are
-listed in the flow with their bound, and their cause in the model's tables
-was not found.
+Apart from the miss, the models are at most 2.24 ps optimistic for setup
+(``p02_cpl_ready``, fast corner), 1.27 ps for the late clock-to-output,
+0.01 ps for hold and none for the early clock-to-output, and at most
+1.78 ps pessimistic anywhere (early clock-to-output of
+``p00_cpl_data[12]``, slow corner). The miss is listed in the flow with its
+bound, and its cause in the model's tables was not found.
 
-.. list-table:: Listed misses of the slow Liberty model (run handoff_02)
+.. list-table:: Listed miss of the slow Liberty model (run signoff_04)
    :header-rows: 1
 
    * - Port
@@ -359,24 +365,20 @@ was not found.
      - Effect at the top
    * - ``p07_cpl_ready``
      - input setup
-     - 14.79 ps
-     - 9.49 ps
-     - The model asks 5.30 ps too little setup. Add 5.3 ps to the port's
-       setup requirement at the slow corner.
-   * - ``p02_cpl_data[9]``
-     - early clock-to-output
-     - 511.96 ps
-     - 510.64 ps
-     - The model gives the output 1.32 ps earlier than flat timing, which
-       makes the top's hold check at this port pessimistic by that amount.
-       No allowance is needed for hold.
+     - 13.32 ps
+     - 7.87 ps
+     - The model asks 5.45 ps too little setup (5.30 ps on the layout of
+       run handoff_02). Add 6 ps to the port's setup requirement at the
+       slow corner.
 
 Not checked
 -----------
 
-- No sign-off result of the release candidate's layout is recorded yet.
-  Its DRC, LVS and drop will come from its sign-off run. The drop figures
-  above are those of run signoff_02.
+- The sign-off run signoff_04 passed every check of the released layout
+  but the goal for the table access rate; its DRC check draws 88 of the
+  die's 437 windows, and two further draws (seeds 2 and 3) were clean, so
+  at most 264 windows were checked. LVS traced the GDS's metal and vias to
+  the cells' pins; the kit has no device-level LVS deck.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
   shift timing at the top was not checked. It can be timed flat with the
   netlist, the SPEF and the shift SDC.
@@ -384,12 +386,12 @@ Not checked
   from the top was not tried.
 - The RAM models have typical timing only, at both corners. No port path
   passes through a RAM, but the models' internal paths and their minimum
-  period (920.5 ps slow, 641.8 ps fast) are estimates, as are the power and
+  period (923.3 ps slow, 636.3 ps fast) are estimates, as are the power and
   drop figures, which take the RAMs' typical power.
 - The kit has one set of RC figures, so the fast Liberty model was written
   with the same parasitics as the slow one, those of the slow corner.
-- Two ports of the slow model are past the port-timing tolerance (see
-  "Views"), with their cause not found.
+- One port of the slow model is past the port-timing tolerance (see
+  "Views"), with its cause not found.
 - The reset and scan checks of the routed netlist are zero-delay gate-level
   simulations. They show function, reset values and chain order, not
   timing.

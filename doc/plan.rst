@@ -274,8 +274,10 @@ each bank reaches 1.000.
 Reported results
 ----------------
 
-Both results come from the layout of commit 2485373 (RTL freeze ded04df),
-built from a clean checkout for sign-off run signoff_03.
+Both results come from the layout of commit 661fe56 (RTL freeze ded04df,
+layout as in run route_07c), built from a clean checkout by ``make
+signoff`` in run signoff_04, whose own checks ran them before the sign-off
+run.
 
 The lookup latency is counted by the testbench's latency run, in which ports
 00 and 15 each write a line of every bank whose sharers sit on far ports. The
@@ -321,36 +323,42 @@ bank's registers into the egress and the snoop queues.
      - Bank to egress, setup
      - Bank to egress, hold
    * - 0
-     - 37.5
-     - 46.2
-     - 125.2
-     - 39.8
-   * - 1
-     - 42.0
-     - 53.7
-     - 105.1
-     - 40.1
-   * - 2
-     - 42.0
+     - 28.8
      - 45.4
-     - 106.0
-     - 44.2
+     - 138.1
+     - 39.9
+   * - 1
+     - 42.9
+     - 55.5
+     - 103.8
+     - 39.3
+   * - 2
+     - 38.8
+     - 44.7
+     - 121.0
+     - 44.8
    * - 3
-     - 45.0
-     - 43.5
-     - 75.2
-     - 26.3
+     - 48.0
+     - 42.5
+     - 73.3
+     - 26.8
 
 The worst path of each kind:
 
 - crossbar to bank, setup: ``g_port[2].u_ingress.second_entry[61]`` to
-  ``g_bank[0].u_bank.west_fifo_head_q[39]``, 37.5 ps;
+  ``g_bank[0].u_bank.west_fifo_head_q[39]``, 28.8 ps;
 - crossbar to bank, hold: ``g_port[7].u_ingress.second_entry[26]`` to
-  ``g_bank[3].u_bank.west_fifo_tail_q[26]``, 43.5 ps;
+  ``g_bank[3].u_bank.west_fifo_tail_q[26]``, 42.5 ps;
 - bank to egress, setup: ``g_bank[3].u_bank.cand_addr_q[44]`` to
-  ``u_egress.multicast_addr[1]``, 75.2 ps;
+  ``u_egress.multicast_addr[1]``, 73.3 ps;
 - bank to egress, hold: ``g_bank[3].u_bank.cand_addr_q[26]`` to
-  ``u_egress.multicast_addr[26]``, 26.3 ps.
+  ``u_egress.multicast_addr[26]``, 26.8 ps.
+
+Against run signoff_03 (layout route_06b), bank 0's crossbar-to-bank setup
+fell from 37.5 to 28.8 ps on the same path, after the scan-enable split
+and the routed hold repair of run route_07; the path was not traced further.
+The per-bank figures are the project's extraction, read in the same way as
+in signoff_03.
 
 Bank hash
 ---------

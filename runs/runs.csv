@@ -47,3 +47,6 @@ route_07a,scan-enable tree nets cut at 40 um or 16 sinks,4,104435,,39118,,25.0,0
 route_07b,scan-enable tree nets cut at 50 um or 40 sinks,4,102844,,39118,,24.9,0.0,0.9,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
 route_07c,route_07b with hold repair on the routed layout (10 ps),4,105039,,39118,,24.8,0.0,14.5,313 tracks over the reserve (free tracks),0,route_07_scan_enable_eco.rst
 ci_04,CI from a clean clone of 661fe56 (33 steps; 18 min),4,105039,,39118,,24.8,0.0,14.5,313 tracks over the reserve (free tracks),0,ci_04.rst
+signoff_04,full sign-off of release commit 661fe56 (SIGNOFF OPEN: only the goal bench_table_access_rate pending),4,105039,16466,39118,,34.3,0.0,13.5,313 tracks over the reserve (free tracks),0,signoff_04.rst
+signoff_04b,DRC draw of seed 2 on the signoff_04 GDS (pass),4,,,,,,,,,,signoff_04.rst
+signoff_04c,DRC draw of seed 3 on the signoff_04 GDS (pass),4,,,,,,,,,,signoff_04.rst
