@@ -50,3 +50,4 @@ ci_04,CI from a clean clone of 661fe56 (33 steps; 18 min),4,105039,,39118,,24.8,
 signoff_04,full sign-off of release commit 661fe56 (SIGNOFF OPEN: only the goal bench_table_access_rate pending),4,105039,16466,39118,,34.3,0.0,13.5,313 tracks over the reserve (free tracks),0,signoff_04.rst
 signoff_04b,DRC draw of seed 2 on the signoff_04 GDS (pass),4,,,,,,,,,,signoff_04.rst
 signoff_04c,DRC draw of seed 3 on the signoff_04 GDS (pass),4,,,,,,,,,,signoff_04.rst
+signoff_04r,release run (--release) on the signoff_04 build (SIGNOFF FAIL: goals only; 28 passed),4,105039,16466,39118,,34.3,0.0,13.5,,0,signoff_04.rst

@@ -167,11 +167,22 @@ The deck's check was run twice more on the same GDS, each with its own
 Which windows each draw shares with another was not counted, so the three
 draws cover at most 264 of the 437 windows.
 
+Release run
+-----------
+
+After the record run, ``signoff run signoff/mackenzie_bir.toml --release
+-j 8`` ran on the same build, with the renewed ``runs/signoff.csv``, in a
+folder of its own (run signoff_04r). Every check passed again, the record
+check among them, and the release bars failed only the pending goal:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lookup_latency=8 bench_table_access_rate=0.928 bench_multicast_rate=1 synth_cells=79245 die_area_um2=40856 core_area_um2=39118 cell_area_um2=16466 wire_length_um=8.6961e+05 power_mw=121.1 period_ns=0.952 setup_slack_ns=0.034349 hold_slack_ns=0.013505 timed_endpoints=91572 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL mackenzie_bir (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 --------
 
-- No run with ``--release``: the goal ``bench_table_access_rate`` is
-  pending, so it cannot pass, and its record check compares with the
-  ``runs/signoff.csv`` that this run renewed.
 - The goal ``bench_table_access_rate`` stays open at 0.928 (plan,
   throughput under spread traffic).
