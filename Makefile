@@ -5,7 +5,7 @@ THREADS ?= 8
 CONFIG = signoff/mackenzie_bir.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all function mutants mutant-eqcheck mutant-proofs mutant-proofs-bad early signoff ci model
+.PHONY: all function mutants mutant-equivalence mutant-proofs mutant-proofs-bad early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
@@ -25,7 +25,7 @@ mutants:
 	signoff run $(CONFIG) --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants -j $(THREADS)
 
 # MUTANT PROOFS
-# Survivors of the mutant check that no test can catch. mutant-eqcheck gives
+# Survivors of the mutant check that no test can catch. mutant-equivalence gives
 # each mutated RTL to the equivalence checker against the original RTL. It
 # finds no answer for either (run record mutants_02), so the property checker
 # stands in. Survivor 106 is harmless while a launch result always names a
@@ -44,7 +44,7 @@ SURVIVORS = 23 106
 MUTANT_EQUIV_THREADS ?= 1
 MUTANT_EQUIV_WALL_S ?= 4200
 
-mutant-eqcheck:
+mutant-equivalence:
 	status=0; for number in $(SURVIVORS); do \
 	    $(EQUIV_ENV) EQUIV_THREADS=$(MUTANT_EQUIV_THREADS) EQUIV_WALL_S=$(MUTANT_EQUIV_WALL_S) \
 	    SYNTH_SDC=$(FUNC_SDC) $(MUTANT_EQUIV_RUN) tests/mutants/mutant_$$number.patch \

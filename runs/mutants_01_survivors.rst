@@ -38,7 +38,7 @@ proofs.
 Each proof has a bad twin that must fail: the invariant on a copy whose
 egress names the wrong tracker (``broken_launch.patch``), and the miter on a
 copy that never forwards a clear-busy write (``broken_forward.patch``).
-``make mutant-eqcheck``, ``mutant-proofs`` and ``mutant-proofs-bad`` repeat
+``make mutant-equivalence``, ``mutant-proofs`` and ``mutant-proofs-bad`` repeat
 them.
 
 Results
@@ -53,7 +53,8 @@ Results
    * - 23, bank 2 ``write_set_next``
      - survived, not proved
      - proved equivalent (miter with shared registers, PDR, 48 s); the
-       equivalence checker gives no answer
+       equivalence checker gives no answer (its verdict lines are kept with
+       the tool notes, ``tools/logs/mutant_equivalence.txt``)
    * - 94, egress ``payload_we``
      - survived
      - caught by all twelve runs (first: ``test=latency``)
@@ -64,10 +65,6 @@ Results
 
 .. code-block:: text
 
-   eqcheck, mutant 23:  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-     used up its share at 1409 s; ... 1 compare points are not decided (g_bank[2].u_bank.clear_same_set_q)
-   eqcheck, mutant 106: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-     used up its share at 1752 s; no-proof no relation between the registers was found
    invariant 106:       engine_0 (abc pdr) returned PASS     (19 min 19 s)
    miter 23:            Verification of invariant with 419 clauses was successful.
                         Property proved.  Time = 47.84 sec

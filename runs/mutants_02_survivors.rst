@@ -41,7 +41,7 @@ minutes. The proof itself still runs on the unchanged RTL with the full walk.
 The equivalence checker
 -----------------------
 
-``make mutant-eqcheck`` now runs each survivor with one thread and a budget
+``make mutant-equivalence`` (then named ``mutant-eqcheck``) now runs each survivor with one thread and a budget
 of 4,200 s, up from 2,400 s. Both earlier verdicts said the search might
 succeed with registers that no reset sets chosen after the reset, so the job
 now asks for that. It still gives no answer for either mutant.
@@ -87,14 +87,10 @@ Results
      DONE (FAIL, rc=2)
      Output 0 of miter "shared" was asserted in frame 3.  Time =     2.45 sec
 
-   make mutant-eqcheck SURVIVORS=106    (2,882 s)
-     Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-     used up its share at 2842 s; no-proof no relation between the registers was found
-   make mutant-eqcheck SURVIVORS=23     (3,613 s)
-     Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-     used up its share at 3572 s; no-proof no relation between the registers was found
 
-For 106 the checker names ``u_egress.launch_valid[3]`` as a suspect, which
+The equivalence checker's own verdict lines (no answer, 2,882 s for 106 and
+3,613 s for 23) are kept with the tool notes
+(``tools/logs/mutant_equivalence.txt``). For 106 the checker names ``u_egress.launch_valid[3]`` as a suspect, which
 is the register that the invariant ties to the tracker state, and 2,526
 registers of the synthesized mutant have no partner. For 23 one compare point
 is left that differs, and the checker finds no relation that would show it

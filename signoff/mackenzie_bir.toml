@@ -48,6 +48,12 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
 
 # POWER
+# Release 1.1 recovers power on the released block: 121.1 mW in release 1.0
+# under the same workload.
+[[goal]]
+figure = "power_mw"
+max = 105
+
 [power]
 workload = "test=workload"
 # Bump feed points, generated: python3 flow/bump_sources.py build/floorplan/mackenzie_bir.def --toml signoff/mackenzie_bir.toml
