@@ -79,13 +79,14 @@ early: $(BUILD_DIR)/place/$(DESIGN).def
 SIGNOFF_THREADS ?= 4
 ROUTED_NETLIST = $(BUILD_DIR)/flow/6_final.v
 OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift-bad reset-x reset-x-bad \
-	check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad \
+	power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad \
 	latency-rtl latency-gates latency-gates-bad
 
 signoff: $(BUILD_DIR)/flow/6_final.gds
 	status=0; \
 	$(MAKE) -k SCAN_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) $(OWN_CHECKS) || status=1; \
 	signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-breakdown POWER_TABLE=$(BUILD_DIR)/signoff/full/power/instances.tsv || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

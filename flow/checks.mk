@@ -29,7 +29,7 @@ if $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3) 
 	grep -h -E '^(FAIL|Error)' $(CHECK_DIR)/logs/$(2).log
 endef
 
-.PHONY: parasitics check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad
+.PHONY: parasitics power-breakdown power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad
 
 # PARASITICS
 parasitics: $(CHECK_DIR)/$(DESIGN).spef
@@ -38,6 +38,29 @@ $(CHECK_DIR)/$(DESIGN).spef: $(CHECK_DEF)
 	mkdir -p $(@D)
 	$(call check_session,extract.tcl,extract,SPEF_OUT=$@.tmp)
 	mv $@.tmp $@
+
+# CELLS AND POWER BY ROLE
+# The routed cells grouped by role, and their power when a sign-off instance
+# power table is given (POWER_TABLE, written by make signoff). The count
+# leaves fill, decap, taps and macros out. Sign-off adds 34 mW of RAM power
+# to the table. The bad input is a power table that lacks most instances of
+# the layout, which must stop the script.
+POWER_TABLE ?=
+RAM_POWER_MW = 34
+
+power-breakdown: $(CHECK_DEF)
+	mkdir -p $(REPORT_DIR)
+	python3 $(PROJECT_DIR)/flow/power_breakdown.py --def $< $(if $(POWER_TABLE),--power $(POWER_TABLE)) \
+	    --ram-mw $(RAM_POWER_MW) --label "$(BREAKDOWN_LABEL)" > $(REPORT_DIR)/breakdown.txt
+	cat $(REPORT_DIR)/breakdown.txt
+
+power-breakdown-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)/bad
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_payload.u_macro\tfakeregfile_64x64\t0.001\t0.0\t0.0\t0.001\n' \
+	    > $(CHECK_DIR)/bad/instances.tsv
+	if python3 $(PROJECT_DIR)/flow/power_breakdown.py --def $< --power $(CHECK_DIR)/bad/instances.tsv \
+	    > $(CHECK_DIR)/bad/breakdown.txt 2>&1; then echo "power_breakdown passed a bad table"; exit 1; fi
+	cat $(CHECK_DIR)/bad/breakdown.txt
 
 # SLVT SHARE
 # SLVT cells may make up at most 25% of the standard cells, fill, decap and

@@ -59,6 +59,8 @@ step latency-gates make THREADS="$THREADS" LATENCY_NETLIST="$routed" latency-gat
 step latency-gates-bad make THREADS="$THREADS" LATENCY_NETLIST="$routed" latency-gates-bad
 
 # LAYOUT CHECKS AND HAND-OFF VIEWS
+step power-breakdown make THREADS="$THREADS" power-breakdown
+step power-breakdown-bad make THREADS="$THREADS" power-breakdown-bad
 step check-vt make THREADS="$THREADS" check-vt
 step check-vt-bad make THREADS="$THREADS" check-vt-bad
 step port-skew make THREADS="$THREADS" port-skew
