@@ -39,7 +39,9 @@ for vt in R L SL; do
         done
     done
 done
-macro_args=()
+# The RAM wrappers hold the kit's clock gate, so the reference reads the
+# flops' library of the primary threshold voltage ahead of the macros.
+macro_args=(--lib in/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
 for macro in fakeram_256x64 fakeram7_256x34 fakeregfile_64x64; do
     cp "$lib_dir/$macro.lib" in/
     libs+=("in/$macro.lib")
