@@ -9,7 +9,10 @@ protocol models and V1 from the testbench. T1 to T7 come from a separate
 reading of the plan's throughput section and its model, against the
 requirements only, and U1 to U8 from a further separate reading of the
 changed ingress (the crossbar that sees both entries of each queue) before
-its RTL was written. Every finding below held for the
+its RTL was written. W1 to W12 come from a separate reading of the RAM clock
+gates of release 1.1 (a clock gate in each RAM wrapper, enabled by the
+macro's chip enable) before their RTL was written, with each case run on a
+copy of the RTL or on the clock-tree stage of release 1.0. Every finding below held for the
 plan or the interface note as first written; both now carry each fix, but
 where a row says open. The last column names the testbench run, protocol model or flow
 step that covers it.
@@ -350,3 +353,101 @@ step that covers it.
        must not (one line), and the models note explains why in-order arrival
        still holds there (its lines fall into one bank).
      - run ``hazards``; protocol model
+   * - W1
+     - high
+     - The testbench's way model applies an error injection on its own clock
+       edge, and the bench waits two cycles after each one. With the ways
+       gated, an idle way sees no edge, so the next injection overwrites the
+       request: run ``errors`` ends in ``BENCH FAIL`` (20 errors, bank 0 set
+       230 with three ways left unpoisoned), and the bench, coverage, mutant
+       and gate-level checks fail with it.
+     - The sharer-table ways keep a free clock. Only the ownership table RAM
+       and the payload RAM (both ports) are gated, which passes all twelve
+       runs. The macro power target is missed for this reason (plan,
+       Power).
+     - run ``errors``; make function
+   * - W2
+     - high
+     - An ``ICGx1`` driving a RAM clock pin (25 fF, 32.5 fF with the wire)
+       gives 330 to 420 ps of slew at the pin at the slow corner, against the
+       cells' 320 ps and the macro's 227 ps limits, and repair may not resize
+       a clock gate.
+     - The RAM keeps its ``BUFx12`` as the pin's driver, with the gate ahead
+       of it (``flow/cts.tcl``).
+     - sign-off electrical and clocks
+   * - W3
+     - high
+     - With the gate at the leaf's parent, the RAM clock arrives 171 ps later
+       than in release 1.0, and the ownership table's read path goes from
+       +52.4 to -137.3 ps.
+     - As W2. The gate takes the clock one level above the leaf's parent, so
+       its delay stands in for that level's and the pin is clocked near the
+       leaf level.
+     - clock-tree stage summary; sign-off slack
+   * - W4
+     - medium
+     - The gate's enable is checked against the gate's clock pin, which is
+       clocked earlier than the RAM pin, with a setup time of up to 98 ps
+       against the RAM's 50 ps: the worst way fell from +143.9 to -27.9 ps at
+       the leaf's parent, and the ownership table from +147.1 to +51.8 ps.
+     - Setup repair runs after the gates are hung on the tree. The ways are
+       not gated (W1); the gated RAMs' enables keep their slack in the
+       routed layout.
+     - sign-off slack (gating checks)
+   * - W5
+     - high
+     - The scan shift check's netlist reader requires every clock gate's test
+       enable to come from ``scan_en``, and a tie gives 19 faults, so
+       ``make scan-shift`` fails.
+     - The test enable is ``scan_en``, as on the inferred gates. The chip and
+       write enables stay held off by ``scan_en``, so the RAMs remain idle in
+       shift while their clock runs.
+     - ``make scan-shift``, ``scan-shift-bad``
+   * - W6
+     - medium
+     - With the test enable tied low, shift mode's case analysis stops the
+       RAM clocks, and 98 flop inputs fed only by the RAMs go unconstrained.
+     - As W5.
+     - sign-off constrained (shift mode)
+   * - W7
+     - medium
+     - The project's equivalence step builds its reference without the kit's
+       flop library and stops on the unknown clock gate cell.
+     - The reference also reads the flop library of the primary threshold
+       voltage (``tools/``).
+     - ``make equivalence``, ``equivalence-route``, ``equivalence-bad``
+   * - W8
+     - medium
+     - The mutant proofs read the RTL with black boxes for the macros only,
+       so they stop on the clock gate cell.
+     - A black box for the clock gate cell beside the macros' (the gate only
+       drives a macro clock pin).
+     - ``make mutant-proofs``, ``mutant-proofs-bad``
+   * - W9
+     - medium
+     - The project's own RTL simulations read the locked file list, which
+       has no model of the clock gate cell, and stop.
+     - The kit's flop model file is read where it lies, on each command
+       line, ahead of the file list.
+     - ``tests/run_bench.sh``, ``make latency-rtl``, the simulator's
+       four-state run
+   * - W10
+     - medium
+     - With the gate driving the pin, 1,266 RAM input pins fall below the
+       10 ps hold margin at the fast corner (about 4,000 more hold buffers).
+     - As W2 and W3: the pin stays clocked near the leaf level.
+     - sign-off hold; hold buffer count
+   * - W11
+     - low
+     - A tied test enable adds constant mutant sites that no run can catch.
+     - As W5: no constant is added.
+     - make mutants
+   * - W12
+     - low
+     - The payload's two gates, reset, the table walks and glitches were
+       worked through: both enables come from flops or are settled well
+       before the edge (enable hold 127 ps or more), and the workload never
+       reads and writes one payload address in one cycle. Idle read data now
+       hold the last word instead of X.
+     - None needed.
+     - runs ``reset`` and ``workload``; sign-off gate-level runs

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 # The tree builder puts every RAM on a macro tree of its own, clocked well
 # ahead of the flops, which costs hold buffers on every RAM input. The RAM
 # clock pins are taken off their nets here and hung on the register tree
-# once it stands.
+# once it stands. A RAM behind a clock gate of its wrapper stays on the
+# gate, and the gate's clock input is set aside instead.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -16,7 +17,14 @@ foreach inst [$block getInsts] {
         if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend macro_clocks [list $iterm $net]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate_clock [[$driver getInst] findITerm CLK]
+            lappend macro_clocks [list $iterm [$gate_clock getNet] $gate_clock]
+            $gate_clock disconnect
+            continue
+        }
+        lappend macro_clocks [list $iterm $net ""]
         $iterm disconnect
     }
 }
@@ -69,7 +77,7 @@ foreach inst [$block getInsts] {
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_index 0
 foreach entry $macro_clocks {
-    lassign $entry iterm old
+    lassign $entry iterm old gate_clock
     set box [[$iterm getInst] getBBox]
     set pin_x [$box xMin]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -87,7 +95,11 @@ foreach entry $macro_clocks {
         }
     }
     if {$best eq $old} {
-        $iterm connect $old
+        if {$gate_clock eq ""} {
+            $iterm connect $old
+        } else {
+            $gate_clock connect $old
+        }
         puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$old getName]"
         continue
     }
@@ -98,14 +110,36 @@ foreach entry $macro_clocks {
     # it is clocked at the leaf level.
     set leaf_buffer [[$best getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
+    lassign [$leaf_buffer getLocation] x y
     incr macro_index
     set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_index]
     set net [odb::dbNet_create $block clknet_macro_$macro_index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    lassign [$leaf_buffer getLocation] x y
+    if {$gate_clock eq ""} {
+        [$buffer findITerm A] connect $parent
+        $iterm connect $net
+    } else {
+        # A gated RAM keeps the buffer as its pin's driver, since the gate
+        # alone gave 330 to 420 ps of slew at the pin. The gate goes ahead
+        # of the buffer and takes the clock one level above the leaf's
+        # parent, so that its delay stands in for that level's and the
+        # pin is still clocked near the leaf level.
+        set gate [$gate_clock getInst]
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set feed $parent
+        set upper [$parent getFirstOutput]
+        if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+            set feed [[[$upper getInst] findITerm A] getNet]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm A] connect $gated_net
+        $gate_clock connect $feed
+        $gated_net setSigType CLOCK
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside [$leaf_buffer getName]"

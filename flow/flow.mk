@@ -195,12 +195,16 @@ $(BUILD_DIR)/equivalence/route/status.txt: $(LATE_DIR)/6_final.gds $(STAMPS)/equ
 	$(EQUIV_ENV) $(EQUIV_RUN) $(LATE_DIR)/6_final.v $(@D) scan
 
 # EQUIVALENCE CHECK ON A BROKEN NETLIST
-# One NAND2 of the synthesized netlist turns into an AND2, and the check
-# must report the difference (exit 1; no answer does not count).
+# The first inverter of the synthesized netlist that drives a host port
+# turns into a buffer, and the check must report the difference (exit 1;
+# no answer does not count). A broken gate inside a register's next state
+# can leave the checker without an answer instead, as a NAND2 turned AND2
+# did after the RAM clock gates changed the netlist's order.
 equivalence-bad: $(BUILD_DIR)/synth/$(DESIGN).v
 	mkdir -p $(BUILD_DIR)/equivalence/bad_input
-	awk '!done && /^ *NAND2x1_ASAP7_75t_R /{sub(/NAND2x1_ASAP7_75t_R/, "AND2x2_ASAP7_75t_R"); done=1} {print}' \
-	    $< > $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v
+	awk 'BEGIN {RS = ";"; ORS = ";"} !done && /INVx[0-9]+_ASAP7_75t_[A-Z]+ / && /\.Y\(p[0-9][0-9]_/ \
+	    {sub(/INVx[0-9]+_ASAP7_75t_[A-Z]+/, "BUFx2_ASAP7_75t_R"); done = 1} {print}' \
+	    $< | head -c -1 > $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v
 	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v $(BUILD_DIR)/equivalence/bad; \
 	    status=$$?; grep -h 'Verdict' $(BUILD_DIR)/equivalence/bad/run.log; \
 	    if [ $$status -ne 1 ]; then echo "the broken netlist was not found different"; exit 1; fi

@@ -11,7 +11,7 @@ import sys
 ROLES = [
     ("SRAM macros", ["fakeram*", "fakeregfile*"], []),
     ("Fill, decap and taps", ["FILLER*", "DECAP*", "TAPCELL*"], ["FILLER*", "TAP*", "PHY*"]),
-    ("RAM clock gates", [], ["*u_clock_gate*"]),
+    ("RAM clock gates", [], ["*.u_*clock_gate"]),
     ("Clock gates", ["ICG*"], []),
     ("Registers", ["SDF*", "DFF*", "DHL*", "DLL*"], []),
     ("Clock-tree buffers", [], ["clkbuf*", "clkload*", "clkinv*"]),

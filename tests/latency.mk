@@ -10,6 +10,10 @@ LATE_SNOOP_PORT ?= 8
 
 BENCH_SOURCES := $(PROJECT_DIR)/tb/bench.f $(addprefix $(PROJECT_DIR)/,$(shell cat $(PROJECT_DIR)/tb/bench.f))
 
+# The RAM wrappers hold the kit's clock gate, whose model is read from the
+# kit where it lies.
+KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 .PHONY: latency-rtl latency-gates latency-gates-bad
 
 # RTL
@@ -17,7 +21,7 @@ BENCH_SOURCES := $(PROJECT_DIR)/tb/bench.f $(addprefix $(PROJECT_DIR)/,$(shell c
 $(LATENCY_DIR)/rtl/bir_tb: $(BENCH_SOURCES)
 	mkdir -p $(@D)
 	cd $(PROJECT_DIR) && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module bir_tb -f tb/bench.f -Mdir $(@D) -o bir_tb > $(@D)/build.log 2>&1 \
+	    --top-module bir_tb $(KIT_SEQ_MODEL) -f tb/bench.f -Mdir $(@D) -o bir_tb > $(@D)/build.log 2>&1 \
 	    || { grep -E '%Error' $(@D)/build.log | head -20; echo "bench build failed, see $(@D)/build.log"; exit 1; }
 
 latency-rtl: $(LATENCY_DIR)/rtl/bir_tb

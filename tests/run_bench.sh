@@ -33,10 +33,14 @@ case "${1:-}" in
     ;;
 esac
 
+# The RAM wrappers hold the kit's clock gate, whose model is read from the
+# kit where it lies.
+CELLS="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
 BUILD=build/bench
 mkdir -p "$BUILD"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module bir_tb -f tb/bench.f -Mdir "$BUILD" -o bir_tb > "$BUILD/build.log" 2>&1
+  --top-module bir_tb "$CELLS" -f tb/bench.f -Mdir "$BUILD" -o bir_tb > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/bir_tb" ]; then
   grep -E "%Error" "$BUILD/build.log" | head -20
   echo "bench build failed, see $BUILD/build.log"

@@ -33,3 +33,12 @@ module fakeregfile_64x64 (
   output [63:0] rdata_out
 );
 endmodule
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule
