@@ -28,9 +28,10 @@ mutants:
 # Survivors of the mutant check that no test can catch. mutant-equivalence gives
 # each mutated RTL to the equivalence checker against the original RTL. It
 # finds no answer for either (run record mutants_02), so the property checker
-# stands in. Survivor 106 is harmless while a launch result always names a
-# tracker at the egress, which is proved on a copy of the RTL with that
-# assertion added. Survivor 23 is proved on a miter of bank 2 with and without
+# stands in. Survivor 107 (106 in runs mutants_01 and mutants_02, whose
+# draw came before the ingress change) is harmless while a launch result
+# always names a tracker at the egress, which is proved on a copy of the RTL
+# with that assertion added. Survivor 23 is proved on a miter of bank 2 with and without
 # it, in which every register outside the slice is shared and must take the
 # same next value in both, and with the candidate fields compared only under
 # cand_valid.
@@ -40,7 +41,7 @@ mutants:
 # because a counterexample after the full 256-cycle walk is out of the
 # property checker's reach.
 MUTANT_DIR = $(BUILD_DIR)/mutants
-SURVIVORS = 23 106
+SURVIVORS = 23 107
 MUTANT_EQUIV_THREADS ?= 1
 MUTANT_EQUIV_WALL_S ?= 4200
 
@@ -53,14 +54,14 @@ mutant-equivalence:
 
 mutant-proofs:
 	status=0; \
-	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_106 invariant_106.patch || status=1; \
+	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_107 invariant_107.patch || status=1; \
 	bash tests/mutants/prove_shared.sh $(MUTANT_DIR)/shared_23 mutant_23.patch slice_23.txt || status=1; \
 	exit $$status
 
 mutant-proofs-bad:
 	status=0; \
-	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_106_bad invariant_106.patch short_init.patch broken_launch.patch; \
-	grep -q 'DONE (FAIL' $(MUTANT_DIR)/invariant_106_bad/sby.log || { echo "invariant proof passed a broken copy"; status=1; }; \
+	bash tests/mutants/prove.sh $(MUTANT_DIR)/invariant_107_bad invariant_107.patch short_init.patch broken_launch.patch; \
+	grep -q 'DONE (FAIL' $(MUTANT_DIR)/invariant_107_bad/sby.log || { echo "invariant proof passed a broken copy"; status=1; }; \
 	bash tests/mutants/prove_shared.sh $(MUTANT_DIR)/shared_bad broken_forward.patch slice_23.txt; \
 	[ $$? -eq 1 ] || { echo "shared-register proof passed a broken copy"; status=1; }; \
 	exit $$status

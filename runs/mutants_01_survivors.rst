@@ -10,7 +10,8 @@ run with 32 quiet cycles in which none may come. Every one of the twelve runs
 catches it (``32 payload RAM writes in 32 quiet cycles``).
 
 Survivors 23 and 106 change no output. The equivalence checker, given each
-mutated RTL (``tests/mutants/mutant_23.patch``, ``mutant_106.patch``)
+mutated RTL (``tests/mutants/mutant_23.patch``, ``mutant_106.patch``, now
+``mutant_107.patch`` under the sign-off's later numbering)
 synthesized against the original RTL from reset, found no answer for either,
 so the property checker (SymbiYosys and ABC's PDR) stands in for those two
 proofs.
@@ -18,7 +19,7 @@ proofs.
 - Survivor 106 drops ``state_q[entry] == EGRESS`` from ``launch_hit`` of
   bank 3. The term is redundant while a launch result always names a tracker
   in state EGRESS. That assertion was added to a copy of the RTL
-  (``invariant_106.patch``, every bank) and proved on the whole slice, with
+  (``invariant_106.patch``, now ``invariant_107.patch``, every bank) and proved on the whole slice, with
   every register starting at zero, ``rst_n`` and all inputs free and the
   macros' read data free. In every reachable state of the original the
   mutated term then equals the original one, so the mutant moves through the
