@@ -20,6 +20,14 @@ EQUIV_EXE ?= eqcheck
 # widens to about 28 ps at the port registers.
 CTS_TREE_ARGS = -max_skew 20
 
+# HOLD REPAIR
+# With a positive -hold_margin, laypnr's repair_timing also pads ends that
+# meet the margin narrowly, and on the routed layout of run route_07c that
+# took 2,195 cells for 10 ends under the margin. -hold_missed_only gives
+# cells to the ends under the margin alone (705 cells against 2,200 for the
+# same 15 ps on one global route).
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Equivalence job writer and runner, called by flow/flow.mk.
 EQUIV_RUN = $(PROJECT_DIR)/tools/eqcheck.sh
 
