@@ -58,8 +58,5 @@ export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/place_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # REPAIR
-# Routing took 11.5 ps of hold from an AHB-Lite data input of the larger
-# ingress netlist against the tree stage's estimate, so hold is repaired to
-# 15 ps there.
+# Hold margins are set by stage in the later stages' settings.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15

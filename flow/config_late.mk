@@ -1,5 +1,15 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# HOLD MARGINS
+# Each stage repairs hold to the routing loss that it cannot see, in ps at
+# the fast corner (plan, Clocking and reset). The global route stage's own
+# repair takes setup alone (a negative margin skips hold), and its hook
+# repairs hold. Hold repair alone may use the kit's delay cells.
+export CTS_HOLD_MARGIN   = 10
+export GRT_HOLD_MARGIN   = 9
+export HOLD_SLACK_MARGIN = -1000
+export HOLD_CELLS        = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
 # GLOBAL ROUTE
 # Overflow stops the stage, so congestion is judged here before any
 # detailed routing.
@@ -20,7 +30,7 @@ export SCAN_ENABLE_ROUTE_TCL        = $(PROJECT_DIR)/tools/route_scan_enable.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/detail_route_hook.tcl
 export ECO_HOLD_TCL                 = $(PROJECT_DIR)/flow/eco_hold.tcl
-export ECO_HOLD_MARGIN              = 10
+export ECO_HOLD_MARGIN              = 5
 export ECO_SDC                      = $(PROJECT_DIR)/constraints/func.sdc
 
 # FINISHING

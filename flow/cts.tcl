@@ -155,14 +155,24 @@ source $::env(FUNC_SDC)
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # TIMING REPAIR
 # Setup in functional mode. Hold with scan_en left free, so the shift paths
 # from each QN to the next SI are repaired too; scan_en has no budget in
 # this file, so releasing it adds no timed path of its own.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Hold repair alone may take the kit's delay cells, which the don't-use
+# list bars from every other step.
+if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_placement
 check_placement -verbose

@@ -44,10 +44,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# HOLD_REPAIR_ARGS keep the repair to the ends under the margin. Without
+# them it added 2,195 cells for 10 such ends in run route_07c.
 global_route -start_incremental
+if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_margin -verbose
+repair_timing -hold -hold_margin $eco_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set added {}
 foreach inst [$block getInsts] {

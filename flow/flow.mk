@@ -100,10 +100,10 @@ check-floorplan-bad: $(BUILD_DIR)/place/$(DESIGN).def
 LATE_DIR  = $(BUILD_DIR)/flow
 ORFS_LATE = $(ORFS) RESULTS_DIR=$(LATE_DIR) LOG_DIR=$(LATE_DIR)/logs \
 	REPORTS_DIR=$(LATE_DIR)/reports OBJECTS_DIR=$(LATE_DIR)/objects \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 LATE_SCRIPTS = $(PROJECT_DIR)/flow/config_late.mk $(PROJECT_DIR)/flow/save_hook.tcl \
 	$(PROJECT_DIR)/flow/global_route_hook.tcl $(PROJECT_DIR)/flow/scan_enable_split.tcl \
-	$(PROJECT_DIR)/tools/route_scan_enable.tcl
+	$(PROJECT_DIR)/tools/route_scan_enable.tcl $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: scan cts global-route route equivalence equivalence-route
 
@@ -122,7 +122,8 @@ $(BUILD_DIR)/scan/$(DESIGN).def: $(BUILD_DIR)/place/$(DESIGN).def $(STAMPS)/scan
 # CLOCK TREE
 cts: $(BUILD_DIR)/cts/$(DESIGN).def
 
-$(eval $(call content_stamp,cts,$(PROJECT_DIR)/flow/cts.tcl $(FUNC_SDC) $(PROJECT_DIR)/tools/tools.mk))
+$(eval $(call content_stamp,cts,$(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan_order.tcl \
+	$(PROJECT_DIR)/flow/config_late.mk $(FUNC_SDC) $(PROJECT_DIR)/tools/tools.mk))
 $(BUILD_DIR)/cts/$(DESIGN).def: $(BUILD_DIR)/scan/$(DESIGN).def $(STAMPS)/cts.sha
 	mkdir -p $(@D)
 	$(ORFS_LATE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts \
