@@ -48,8 +48,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
+# Up to 32 registers share a gate, as many as one leaf buffer of the tree
+# drives. Left to the gate's own drive, synthesis stopped at about six, and
+# the tree then put a BUFx12 behind nearly every one of 2,514 gates.
 if {$::env(SYNTH_CLOCK_GATING)} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_$::env(SYNTH_PRIMARY_VT)
+    set_clock_gating -cells ICGx1_ASAP7_75t_$::env(SYNTH_PRIMARY_VT) -max_bits 32
 }
 
 # CONSTRAINTS
