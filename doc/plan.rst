@@ -388,15 +388,38 @@ output), so we hold their spread to 30 ps at both corners, checked by
 its buffer in series) reaches its flops 25 to 30 ps after a plain leaf
 unless the tree builder is bound, and routing adds about 5 ps, so the tree
 is built to a 20 ps limit (run cts_02). After the tree, setup is repaired to
-a 10 ps margin and hold to 15 ps, because routing took up to 11.5 ps of hold
-from the AHB-Lite data inputs (run route_06). Detailed routes still move
-the arrivals: the ownership table's staging registers are clocked about
-26 ps after the mean arrival that the port budgets count from, and run
-route_07b kept only 0.7 ps of hold there at the fast corner. So the routed
-layout gets one more hold repair, on its own extracted parasitics, to a
-10 ps margin with ``scan_en`` free, and only the changed nets are routed
-again (``flow/eco_hold.tcl``; run route_07c: 2,195 buffers, sign-off hold
-13.5 ps, setup 34.3 ps).
+a 10 ps margin. Detailed routes still move the arrivals: the ownership
+table's staging registers are clocked about 26 ps after the mean arrival
+that the port budgets count from, and run route_07b kept only 0.7 ps of
+hold there at the fast corner. So the routed layout gets one more hold
+repair, on its own extracted parasitics, with ``scan_en`` free, and only
+the changed nets are routed again (``flow/eco_hold.tcl``).
+
+Hold is repaired at each stage to the loss that the stage's estimate cannot
+see. We timed the layout of run route_07c before its routed repair at the
+fast corner three ways, with the tree stage's placement estimate, with the
+global routes and with the extracted parasitics, and compared the endpoints
+within 30 ps of hold:
+
+- Against extraction, the placement estimate was optimistic by more than
+  3.5 ps at 1% of 16,530 endpoints and by more than 10.2 ps at 0.1% (25 ps
+  at most, at port inputs).
+- The global routes were optimistic by 5.9 ps at 1% and 8.9 ps at 0.1% of
+  16,990 endpoints (16.5 ps at most).
+- Shift links lose less (4.8 and 8.0 ps at 0.1%), and holding ``scan_en``
+  or leaving it free moves no endpoint by more than 4.8 ps.
+- On the final layout of that run, the flow's own extraction gave up to
+  4.5 ps more hold than sign-off (2.8 ps at 0.1% of 14,464 endpoints).
+
+The tree stage therefore repairs hold to 10 ps and the global-route stage to
+9 ps, which leaves about one endpoint in 1,000 to the routed repair, and that
+repair works to 5 ps. Every hold repair gives cells only to the endpoints
+under its margin. Left to pad the endpoints that met its 10 ps narrowly as
+well, the routed repair of run route_07c added 2,195 cells for the 10
+endpoints that missed it. Hold repair alone may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), which give up to 1.7 times the delay of a
+buffer of the same area, and every other step keeps them barred with the
+other cells of fractional drive.
 
 ``rst_n`` passes two register stages. Stage one forces every ready, valid and
 credit output low, one cycle before stage two resets the logic behind the
@@ -410,9 +433,17 @@ Scan
 
 Full scan: every flop is swapped for a scan flop after the floorplan, and 16
 chains of about equal length are stitched by location after the first global
-placement, with their ports on the south edge. No chain ends on a
-synchronizer stage (the design has none). In shift mode the SRAM chip enables
-are held off by ``scan_en`` in the SRAM wrappers. Shift runs at 100 MHz.
+placement, with their ports on the south edge. Run cts_01 found 6,668 of its
+6,815 hold buffers on shift links. A link between two flops on one leaf of the
+clock tree keeps enough hold by itself, and the misses lie on links between
+leaves. Once the tree is built, the chains are therefore stitched again leaf
+by leaf (``flow/scan_order.tcl``): the flops are walked up and down columns of
+8.64 um, a leaf at a time, and inside each 8.64 um window from the latest
+clock arrival to the earliest, so that a link between leaves launches no
+earlier than it captures. Each chain keeps its ports, its port buffers and its
+length. No chain ends on a synchronizer stage (the design has none). In shift
+mode the SRAM chip enables are held off by ``scan_en`` in the SRAM wrappers.
+Shift runs at 100 MHz.
 
 ``scan_en`` gets its buffer tree at placement and again after global route.
 Timing repair may rebuffer that tree for the flow's own view, and one such

@@ -1,15 +1,15 @@
 # HOLD ECO ON THE ROUTED LAYOUT
-# Hold is repaired at the tree stage and after global routing with a margin
-# of HOLD_SLACK_MARGIN, but detailed routes move the clock arrivals: the
-# ownership table's staging registers, which take the AHB-Lite write data
-# through one input buffer, are clocked about 26 ps after the mean register
-# arrival that the port budgets count from, and run route_07b lost 14 ps of
-# hold there between global route and extraction (0.7 ps left at the fast
-# corner). This step extracts the routed layout, reads the parasitics into
-# each corner, repairs hold to ECO_HOLD_MARGIN (ps) with scan_en free, so
-# that the shift paths count too, and routes only the nets that changed.
-# Only the new buffers move: every other cell is locked through the
-# legalisation.
+# Hold is repaired at the tree stage and after global routing to margins of
+# their own (CTS_HOLD_MARGIN, GRT_HOLD_MARGIN), but detailed routes move the
+# clock arrivals: the ownership table's staging registers, which take the
+# AHB-Lite write data through one input buffer, are clocked about 26 ps
+# after the mean register arrival that the port budgets count from, and run
+# route_07b lost 14 ps of hold there between global route and extraction
+# (0.7 ps left at the fast corner). This step extracts the routed layout,
+# reads the parasitics into each corner, repairs hold to ECO_HOLD_MARGIN
+# (ps) with scan_en free, so that the shift paths count too, and routes only
+# the nets that changed. Only the new buffers move: every other cell is
+# locked through the legalisation.
 set eco_margin $::env(ECO_HOLD_MARGIN)
 set eco_dir [file dirname $::env(SAVE_AS)]
 
