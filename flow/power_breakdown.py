@@ -83,14 +83,19 @@ def read_power(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--def", dest="def_file", help="routed DEF (else the power table's instances)")
     parser.add_argument("--power", help="sign-off instance power table (instances.tsv)")
     parser.add_argument("--ram-mw", type=float, default=0.0, help="RAM power that sign-off adds")
     parser.add_argument("--label", default="", help="run name for the heading")
     args = parser.parse_args()
 
-    cells = read_def(args.def_file)
+    if not args.def_file and not args.power:
+        parser.error("give --def, --power or both")
     power = read_power(args.power) if args.power else None
+    if args.def_file:
+        cells = read_def(args.def_file)
+    else:
+        cells = {name: entry[0] for name, entry in power.items()}
 
     order = [role for role, _, _ in ROLES] + [OTHER]
     count = dict.fromkeys(order, 0)
