@@ -375,12 +375,37 @@ Clocking and reset
 
 Every register, clock gate and macro runs on ``clk``; the tree starts at the
 south pin. Clock gates are inferred by synthesis from register enables, with
-``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``. ``tick`` and the
+``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``, up to 32
+registers behind one gate. The ownership table RAM and both ports of the
+payload RAM are clocked through a gate of the same kind in their wrappers,
+enabled by their chip or port enables (Power, below). ``tick`` and the
 AHB-Lite inputs are synchronous to ``clk`` and are registered on entry.
 
 The tree is built from LVT buffers with clock wires estimated on M5, and
 the RAM clock pins are taken off the macro tree and given a buffer each
-beside the nearest register leaf (``flow/cts.tcl``). The port budgets count
+beside the nearest register leaf (``flow/cts.tcl``). A gated RAM keeps that
+buffer as its pin's driver, with its gate ahead of it fed one level above
+the leaf's parent, so that the gate's delay stands in for that level and the
+pin is still clocked near the leaf level (design review W2 and W3).
+
+The leaf fanout follows from the clock pins and the buffers' drive. An
+``SDFHx1`` clock pin is 0.45 fF at the slow corner, and a routed leaf
+carries about 1.2 um of M5 wire per register (0.17 fF and 19 ohm per um), so
+we count 0.65 fF a register. A routed leaf is about 20 um long, and its wire
+adds about 1 ps of RC delay, so a leaf's reach is set by the buffer's drive.
+The tree builder aims at 37.5 ps of slew at the registers at the slow corner,
+which the LVT buffers reach at 10 fF (``BUFx4``), 19.5 fF (``BUFx8``) and
+28 fF (``BUFx12``), or 15, 30 and 43 registers; at the typical corner the
+same load gives about 25 ps against the 60 ps limit there. The leaf delay
+moves with its load by 1.4, 0.7 and 0.5 ps/fF, so a cluster three registers
+off its neighbours moves by 3 ps at most. An ``ICGx1`` reaches 62 ps of slew
+at 4 fF, so a gate of more than four registers needs a buffer behind it, and
+its clock pin (2.1 fF) loads the tree above like five registers. Left to the
+gate's own drive, synthesis made gates of about six registers, each with a
+``BUFx12`` loaded to an eighth of its reach; a gate now takes up to 32
+registers, about what one ``BUFx8`` or ``BUFx12`` leaf drives, and keeps one
+buffer behind it. At 64 the larger gates needed two levels behind them, and
+a 45 ps slew aim gave more buffers rather than fewer (run cts_06). The port budgets count
 from the mean clock arrival at the port registers (the first register
 behind each host-channel and AHB-Lite input and the last before each
 output), so we hold their spread to 30 ps at both corners, checked by
