@@ -54,10 +54,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Timing-driven placement repairs the netlist on its way, and only the
-# repairs made below 20% overflow are kept. Earlier ones buffer for a rough
-# placement, and most of their trees ended on paths with slack to spare.
-export GPL_KEEP_OVERFLOW      = 0.2
 export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/place_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 
