@@ -6,9 +6,3 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -case_ports
-
-# REPAIR SETTINGS
-# Setup repair gives slack beyond its target back as smaller and slower
-# cells (fewer SLVT) at placement, after the tree and at global route,
-# since the setting is kept in the database.
-set_opt_config -spend_slack 1
