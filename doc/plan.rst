@@ -453,6 +453,52 @@ of 4 cycles covers the two stages, one cycle of reset of every register, and
 one cycle of margin for the stage-one outputs. After reset the banks and the
 owner initialize their tables in 256 cycles.
 
+Power
+-----
+
+Sign-off's power figure is the routed layout's instance table at the
+typical corner under the activity of the testbench's workload run, plus the
+specification's 34 mW of RAM power. In release 1.0 it was 121.1 mW, of which
+the table held 87.1 mW: 56.4 mW in the 18 macros, 12.8 mW in 3,264 clock-tree
+buffers, 11.7 mW in the registers, 1.6 mW in 2,514 clock gates and 3.3 mW in
+the other logic (run power_01, ``make power-breakdown``). Leakage is 2.4 mW,
+nearly all in the macros, so threshold-voltage swaps would not pay.
+
+The macros' Liberty charges 1.345 pJ on each clock edge, enabled or not,
+which is 2.83 mW for every clock pin at 1.05 GHz. Under the workload the
+sharer-table ways are enabled on 44.5% of the edges, the ownership table RAM
+on 17.5% and each payload port on 14.8% (design review, W1 to W12). A RAM
+whose clock runs only in the cycles that access it saves the rest of that
+share. The ownership table RAM and both payload ports are therefore clocked
+through a clock gate in their wrappers, enabled by the chip or port enable,
+which saves 7.2 mW. The sharer-table ways keep a free clock. The testbench's
+way model applies each error injection at its own clock edge, and the
+testbench waits only two cycles before the next, so an idle gated way loses
+injections and run ``errors`` fails (W1). The testbench is frozen with
+release 1.0, so gating the ways, which would save about 25 mW more, waits
+for a testbench whose model applies injections without a clock edge. Macro
+power under the workload falls by 12.7% (7.9% with the specification's RAM
+power), not the 30% asked for, and ``power_mw`` stays above its 105 mW goal.
+These macro figures are estimates, since the macros have a typical-only
+Liberty view.
+
+The other steps of release 1.1 cut the clock tree and the cells that repair
+adds:
+
+- clock gates of up to 32 registers, which take the tree from 3,264 to
+  about 1,500 buffers and its power from 12.8 to about 8 mW (run cts_06,
+  Clocking and reset above);
+- the scan chains ordered again after the tree, hold margins by stage and
+  delay cells for hold, which take the hold cells from 12,068 to about 2,000
+  (run hold_01).
+
+Together with the RAM gates they take the routed layout from 105,039 to
+91,474 standard cells (run route_08). Keeping only the placer's late repairs
+saved another 1,400 cells and no power (run place_11), but in the release's
+placement it widened the west port registers' clock spread to 35.8 ps at the
+slow corner, over the 30 ps bound (run route_09, 107.7 mW), so it was not
+kept. The release's own figures are in Reported results.
+
 Scan
 ----
 

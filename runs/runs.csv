@@ -51,3 +51,11 @@ signoff_04,full sign-off of release commit 661fe56 (SIGNOFF OPEN: only the goal 
 signoff_04b,DRC draw of seed 2 on the signoff_04 GDS (pass),4,,,,,,,,,,signoff_04.rst
 signoff_04c,DRC draw of seed 3 on the signoff_04 GDS (pass),4,,,,,,,,,,signoff_04.rst
 signoff_04r,release run (--release) on the signoff_04 build (SIGNOFF FAIL: goals only; 28 passed),4,105039,16466,39118,,34.3,0.0,13.5,,0,signoff_04.rst
+power_01,sign-off power check on release 1.0's layout rebuilt from dbe34b2 (121.1 mW; cells and power by role),4,105039,,39118,,24.8,0.0,14.5,,0,power_01_release_1_1.rst
+ramgate_01,finished layout with clock gates in the ownership and payload RAM wrappers (114.8 mW),4,104558,,39118,,24.1,0.0,14.3,,0,ramgate_01_ram_clock_gates.rst
+cts_06,finished layout (trial: clock gates of up to 32 registers; 115.4 mW),4,104359,,39118,,35.5,0.0,14.5,,0,cts_06_gate_width.rst
+hold_01,finished layout (trial: scan order after the tree; stage hold margins; delay cells; 2105 hold cells),4,95174,,39118,,30.8,0.0,6.7,,0,hold_01_scan_order.rst
+place_11,finished layout (trial: placer's late repairs only; 6533 repair cells),4,103004,,39118,,36.4,0.0,14.9,312 tracks over the reserve (free tracks),0,place_11_repair_buffers.rst
+route_08,finished layout with RAM gates and ramgate_01/cts_06/hold_01 steps (port-register skew 27.1/17.8 ps),4,91474,,39118,,23.2,0.0,6.9,,0,power_01_release_1_1.rst
+route_09,route_08 with the place_11 setting (107.7 mW; port-register skew 35.8 ps at the slow corner: setting taken back),4,90064,,39118,,32.3,0.0,7.3,881 tracks over the reserve (free tracks),0,place_11_repair_buffers.rst
+handoff_03,hand-off views of release 1.0 rebuilt; p07_cpl_ready optimism traced to the full adders' CON to SN arcs,4,105039,,39118,,,,,,,handoff_03_full_adder_arc.rst
