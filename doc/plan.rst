@@ -546,9 +546,15 @@ and the per-bank throughput figures are unchanged.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit ded04df (``rtl/``, ``BANKS`` = 4),
-which changes the ingress and crossbar of the earlier freeze (commit 7003c7d)
-for review finding R6, and with it the outline of that earlier freeze:
+The RTL is frozen at the state of commit 9e80079 (``rtl/``, ``BANKS`` = 4)
+for release 1.1. It adds the clock gates of the ownership table and payload
+RAM wrappers to the freeze of release 1.0 (commit ded04df), because the
+power report of release 1.0 put 56.4 mW of its 87.1 mW instance table in
+the macros' clock pins (run power_01; design review W1 to W12; section
+Power). The change touches only the two wrappers, and the outline stays as
+frozen. The freeze of release 1.0 changed the ingress and crossbar of the
+first freeze (commit 7003c7d) for review finding R6, and with it the
+outline of that earlier freeze:
 
 .. list-table::
    :header-rows: 1
