@@ -391,9 +391,10 @@ step that covers it.
        against the RAM's 50 ps: the worst way fell from +143.9 to -27.9 ps at
        the leaf's parent, and the ownership table from +147.1 to +51.8 ps.
      - Setup repair runs after the gates are hung on the tree. The ways are
-       not gated (W1); the gated RAMs' enables keep their slack in the
-       routed layout.
-     - sign-off slack (gating checks)
+       not gated (W1). On the routed layout the gated RAMs' enables keep
+       116, 98 and 453 ps of setup at the slow corner (owner, payload read,
+       payload write).
+     - run ramgate_01; sign-off slack (gating checks)
    * - W5
      - high
      - The scan shift check's netlist reader requires every clock gate's test
