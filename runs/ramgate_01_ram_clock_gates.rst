@@ -59,6 +59,8 @@ The twelve testbench runs (Verilator and the simulator's four-state run),
 both equivalence proofs, the scan shift and reset-from-X runs on the routed
 netlist, the latency run (8 cycles) and the sign-off coverage and mutant
 checks (29 of 30 and 19 of 20, survivors 23 and 107) passed on this RTL.
+``make mutant-proofs`` proved both survivors again (invariant of 107 by PDR,
+miter of bank 2 for 23 in 20 s), and both bad twins failed as they must.
 The equivalence check's bad input, a NAND2 turned AND2, left the checker
 without an answer on the new netlist, whose gate order changed; the bad
 input now turns the inverter that drives a host port into a buffer, which
