@@ -49,7 +49,7 @@ mutant-equivalence:
 	status=0; for number in $(SURVIVORS); do \
 	    $(EQUIV_ENV) EQUIV_THREADS=$(MUTANT_EQUIV_THREADS) EQUIV_WALL_S=$(MUTANT_EQUIV_WALL_S) \
 	    SYNTH_SDC=$(FUNC_SDC) $(MUTANT_EQUIV_RUN) tests/mutants/mutant_$$number.patch \
-	        $(MUTANT_DIR)/eqcheck_$$number || status=1; \
+	        $(MUTANT_DIR)/equivalence_$$number || status=1; \
 	done; exit $$status
 
 mutant-proofs:

@@ -207,7 +207,7 @@ equivalence-bad: $(BUILD_DIR)/synth/$(DESIGN).v
 	    {sub(/INVx[0-9]+_ASAP7_75t_[A-Z]+/, "BUFx2_ASAP7_75t_R"); done = 1} {print}' \
 	    $< | head -c -1 > $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v
 	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v $(BUILD_DIR)/equivalence/bad; \
-	    status=$$?; grep -h 'Verdict' $(BUILD_DIR)/equivalence/bad/run.log; \
+	    status=$$?; cat $(BUILD_DIR)/equivalence/bad/status.txt; \
 	    if [ $$status -ne 1 ]; then echo "the broken netlist was not found different"; exit 1; fi
 
 # UNIT PICTURE

@@ -41,7 +41,7 @@ minutes. The proof itself still runs on the unchanged RTL with the full walk.
 The equivalence checker
 -----------------------
 
-``make mutant-equivalence`` (then named ``mutant-eqcheck``) now runs each survivor with one thread and a budget
+``make mutant-equivalence`` (renamed since) now runs each survivor with one thread and a budget
 of 4,200 s, up from 2,400 s. Both earlier verdicts said the search might
 succeed with registers that no reset sets chosen after the reset, so the job
 now asks for that. It still gives no answer for either mutant.

@@ -24,7 +24,7 @@ All passed (make reported no error): ``check-route`` and its twin,
    PASS setup slack 24.8 ps
    PASS hold slack 14.5 ps
    PASS no router DRC markers
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equivalence-route: equivalent with scan_en held at 0
    scan: chain 0, 1276 flops, true, 257 bits checked, 0 wrong
    reset: req_ready rose on every port 260 cycles after rst_n rose
    PASS SLVT share 6.6% of standard cells, limit 25%
