@@ -9,13 +9,15 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The views and every layout figure below come from release 1.0, commit
-661fe56 (RTL freeze ded04df, layout as in run route_07c), in run
-signoff_04: ``make signoff`` on a clean checkout, whose own checks build
-the views (``make handoff``) before the sign-off run. The design is not
-signed off: the goal for the table access rate under spread traffic is
-still open (*Mackenzie-BIR plan*, section "Throughput under spread
-traffic"), and the README gives the sign-off verdict.
+The views and every layout figure below come from release 1.1, commit
+f5aa375 (RTL freeze 9e80079, layout as in run route_08), in run
+signoff_05: ``make signoff`` on a clean checkout, whose own checks build
+the views (``make handoff``) before the sign-off run. Release 1.1 keeps the
+outline, pins, grid and bumps of release 1.0. The design is not signed off.
+Two goals are still open, the table access rate under spread traffic
+(*Mackenzie-BIR plan*, section "Throughput under spread traffic") and the
+power under the workload (section "Power"), and the README gives the
+sign-off verdict.
 
 Pins
 ----
@@ -96,24 +98,26 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 121.1 mW with the macro power above, about 8.65 mA a bump at 0.7 V
+     - 107.5 mW with the macro power above, about 7.7 mA a bump at 0.7 V
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 1.90% on ``VDD`` (13.3 mV) and 1.76% on ``VSS`` (12.3 mV), against a
+     - 1.13% on ``VDD`` (7.9 mV) and 1.04% on ``VSS`` (7.3 mV), against a
        limit of 3%
 
-The power and drop figures are those of run signoff_04, on the released
-layout. The worst point of both rails was the payload RAM in run grid_02
-(the layout before the ingress change, same grid); it was not located
-again on the released layout. The drop depends on where the bump array falls on the block, so an
-array that is moved against the positions above invalidates the result. The grid is described in
+The power and drop figures are those of run signoff_05, on the release 1.1
+layout. The power is above its goal of 105 mW, which is listed as pending
+(*Mackenzie-BIR plan*, section "Power"). The worst point of ``VDD`` is a
+leaf buffer of the clock tree at (116.1, 210.9) um, and that of ``VSS`` is
+a sharer-table way of bank 2 at (77.6, 22.9) um. The drop depends on where
+the bump array falls on the block, so an array that is moved against the
+positions above invalidates the result. The grid is described in
 *Mackenzie-BIR plan*, section "Power grid".
 
 Clock
 -----
 
 Every register, clock gate and RAM runs on ``clk``, and the tree starts at
-the south pin. The figures below were measured on the release candidate's
-layout (run signoff_04, ``make port-skew`` and the Liberty models).
+the south pin. The figures below were measured on the release 1.1 layout
+(run signoff_05, ``make port-skew`` and the Liberty models).
 
 .. list-table::
    :header-rows: 1
@@ -123,18 +127,18 @@ layout (run signoff_04, ``make port-skew`` and the Liberty models).
      - Fast corner
    * - Clock arrival at the port registers, min, mean and max (derates
        included)
-     - 333.0, 344.5, 355.8 ps
-     - 190.5, 197.1, 208.8 ps
+     - 334.8, 348.4, 361.9 ps
+     - 195.4, 204.2, 213.1 ps
    * - Port-register skew (target 30 ps)
-     - 22.8 ps
-     - 18.3 ps
+     - 27.1 ps
+     - 17.8 ps
    * - Liberty clock tree path at 0 ps clock slew, rising, min and max
        (no derates)
-     - 266.6, 312.5 ps
-     - 160.1, 195.4 ps
+     - 278.9, 342.4 ps
+     - 168.6, 207.9 ps
    * - ``clk`` pin capacitance
-     - 13.5 fF
-     - 13.7 fF
+     - 10.2 fF
+     - 10.4 fF
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the edge at ``clk``. The functional budgets are fixed by the
@@ -152,22 +156,22 @@ specification's limits. To place them against the edge at the block's
      - Block needs, fast
    * - Host inputs (``pNN_*``)
      - 0 to 500 ps
-     - 344.5 to 844.5 ps
-     - 250.5 to 846.8 ps
-     - 197.1 to 697.1 ps
-     - 146.7 to 902.3 ps
+     - 348.4 to 848.4 ps
+     - 292.7 to 859.0 ps
+     - 204.2 to 704.2 ps
+     - 175.9 to 910.1 ps
    * - AHB-Lite inputs, ``tick``, ``rst_n``
      - 0 to 350 ps
-     - 344.5 to 694.5 ps
-     - 240.0 to 738.5 ps
-     - 197.1 to 547.1 ps
-     - 147.8 to 829.4 ps
+     - 348.4 to 698.4 ps
+     - 261.9 to 729.3 ps
+     - 204.2 to 554.2 ps
+     - 165.7 to 832.6 ps
    * - ``scan_in``
      - 0 to 350 ps
-     - 344.5 to 694.5 ps
-     - 188.5 to 873.9 ps
-     - 197.1 to 547.1 ps
-     - 124.2 to 931.8 ps
+     - 348.4 to 698.4 ps
+     - 236.3 to 873.7 ps
+     - 204.2 to 554.2 ps
+     - 161.8 to 923.5 ps
 
 .. list-table:: Outputs in functional mode, times after the edge at ``clk``
    :header-rows: 1
@@ -180,22 +184,22 @@ specification's limits. To place them against the edge at the block's
      - Budget needs, fast
    * - Host outputs (``pNN_*``)
      - 480 ps
-     - 364.2 to 647.4 ps
-     - 352.5 to 786.5 ps
-     - 210.6 to 376.4 ps
-     - 205.1 to 639.1 ps
+     - 377.6 to 678.6 ps
+     - 356.4 to 790.4 ps
+     - 220.1 to 401.2 ps
+     - 212.2 to 646.2 ps
    * - AHB-Lite outputs
      - 350 ps
-     - 442.5 to 720.5 ps
-     - 352.5 to 916.5 ps
-     - 250.1 to 381.1 ps
-     - 205.1 to 769.1 ps
+     - 430.3 to 666.6 ps
+     - 356.4 to 920.4 ps
+     - 245.5 to 350.9 ps
+     - 212.2 to 776.2 ps
    * - ``scan_out``
      - 350 ps
-     - 448.2 to 738.5 ps
-     - 352.5 to 916.5 ps
-     - 251.2 to 410.0 ps
-     - 205.1 to 769.1 ps
+     - 533.1 to 725.9 ps
+     - 356.4 to 920.4 ps
+     - 303.7 to 428.3 ps
+     - 212.2 to 776.2 ps
 
 "Block needs" is the earliest change that holds every input register
 (worst hold plus the 8 ps hold uncertainty) and the latest arrival that
@@ -205,13 +209,13 @@ the early and late clock-to-output into 5 fF. Both come from flat timing of
 the routed block. The mean arrival is the late one of ``make port-skew``.
 The SDC's reference register, which lies nearest the mean, can differ from
 it by a few picoseconds, and sign-off times hold against that register's
-early arrival, which lies about 27 ps before the late mean at the fast
+early arrival, which lies about 31 ps before the late mean at the fast
 corner, so the hold margins read from this table are larger than sign-off's
-(13.5 ps at worst, run signoff_04). The tightest points are the host
-inputs' setup at the slow corner (2.3 ps inside the budget, at
-``p01_req_data[10]``) and the host outputs' early clock-to-output at the
-fast corner (5.5 ps, at ``p15_snp_data[52]``). In shift mode every port has 3 ns from the mean
-arrival, at a 10 ns period.
+(3.5 ps at worst, at ``p05_ack_valid``, run signoff_05). The tightest points
+are the host outputs' early clock-to-output at the fast corner (7.9 ps
+inside the budget, at ``p07_cpl_data[12]``) and the host inputs' setup at
+the slow corner (10.6 ps, at ``p01_cpl_ready``). In shift mode every port
+has 3 ns from the mean arrival, at a 10 ns period.
 
 The Liberty models are timed with a propagated clock. Under an ideal clock
 the timer takes the block's own tree off every arc. Their clock-to-output
@@ -235,7 +239,7 @@ and table-window accesses get wait states. Then ``STATUS[0]`` rises, every
 ``pNN_req_ready`` rises and each port receives its four acknowledgment
 credits, one a cycle on ``pNN_ack_credit``. In the gate-level reset check
 of the routed netlist, ``pNN_req_ready`` rose on every port 260 cycles after
-``rst_n`` rose, with a reset of 4 cycles (run signoff_04). A host may send
+``rst_n`` rose, with a reset of 4 cycles (run signoff_05). A host may send
 its first request in the first cycle in which its ``pNN_req_ready`` is
 high. The
 hosts must be reset with the slice. See *Mackenzie-BIR interface*, section
@@ -270,7 +274,7 @@ The block has full scan in 16 chains, from ``scan_in[k]`` to
 functional operation, as both Liberty models assume. In shift mode the
 RAM chip enables are held off. Shift runs at 100 MHz.
 
-.. list-table:: Chains of the routed netlist (run signoff_04, scan check)
+.. list-table:: Chains of the routed netlist (run signoff_05, scan check)
    :header-rows: 1
 
    * - Chains
@@ -329,7 +333,7 @@ The views are built by ``make handoff`` into ``build/handoff``, whose
 Each Liberty model was written in a session of its own, with one corner's
 libraries, from the functional SDC without its ``set_driving_cell`` lines.
 
-.. list-table:: Checks of the views (run signoff_04)
+.. list-table:: Checks of the views (run signoff_05)
    :header-rows: 1
 
    * - Check
@@ -345,17 +349,27 @@ libraries, from the functional SDC without its ``set_driving_cell`` lines.
        the routed block
      - optimistic by no more than 5 ps (setup and late clock-to-output) or
        1.3 ps (hold and early clock-to-output), pessimistic by no more than
-       30 ps or 8 ps (the whole clock uncertainty), at both corners, except
-       one listed miss of the slow model (below)
+       30 ps or 8 ps (the whole clock uncertainty), at both corners, with no
+       port outside these bounds
 
-Apart from the miss, the models are at most 2.24 ps optimistic for setup
-(``p02_cpl_ready``, fast corner), 1.27 ps for the late clock-to-output,
-0.01 ps for hold and none for the early clock-to-output, and at most
-1.78 ps pessimistic anywhere (early clock-to-output of
-``p00_cpl_data[12]``, slow corner). The miss is listed in the flow with its
-bound, and its cause in the model's tables was not found.
+The models are at most 1.67 ps optimistic for setup (``p08_cpl_ready``,
+slow corner), 1.00 ps for the late clock-to-output (``p12_cpl_data[11]``,
+fast corner), 0.39 ps for the early clock-to-output (``p13_cpl_valid``,
+fast corner) and less than 0.01 ps for hold. They are at most 1.30 ps
+pessimistic anywhere (early clock-to-output of ``p10_cpl_data[2]``, slow
+corner).
 
-.. list-table:: Listed miss of the slow Liberty model (run signoff_04)
+The flow still lists one miss of the slow model, at ``p07_cpl_ready``, with
+a bound of 6 ps. On release 1.0 the model asked 5.45 ps too little setup
+there. Run handoff_03 traced this to the model writer of the
+place-and-route tool, which does not follow the arcs from ``CON`` to ``SN``
+inside a full adder (``FAx1``) when it traces setup paths. The worst flat
+path from the port passed such an arc, and the model held the next worst
+path instead. No change to the view scripts makes the writer follow these
+arcs, so the entry stays listed although the port is now within the
+tolerance.
+
+.. list-table:: Listed miss of the slow Liberty model (run signoff_05)
    :header-rows: 1
 
    * - Port
@@ -365,20 +379,30 @@ bound, and its cause in the model's tables was not found.
      - Effect at the top
    * - ``p07_cpl_ready``
      - input setup
-     - 13.32 ps
-     - 7.87 ps
-     - The model asks 5.45 ps too little setup (5.30 ps on the layout of
-       run handoff_02). Add 6 ps to the port's setup requirement at the
-       slow corner.
+     - 36.48 ps
+     - 36.48 ps
+     - None with the release 1.1 views (0.003 ps apart). The writer is
+       unchanged, so any port whose worst setup path passes a full adder's
+       ``CON`` to ``SN`` arc can be optimistic in later views.
+
+Run handoff_03 found a further weakness, on the release 1.0 layout. The
+port-timing check drives every port with no slew. With a slow edge at a
+port, flat timing lengthens the port wire's delay and the models' setup
+tables do not. With 80 ps on every input, 49 ports at the slow corner and
+50 at the fast one were more than 5 ps optimistic (up to 7.6 ps at
+``p10_ack_data[0]``), while hold moved by no more than 0.06 ps. This was
+not measured again on release 1.1, so the models' setup figures hold only
+for fast edges at the ports.
 
 Not checked
 -----------
 
-- The sign-off run signoff_04 passed every check of the released layout
-  but the goal for the table access rate; its DRC check draws 88 of the
-  die's 437 windows, and two further draws (seeds 2 and 3) were clean, so
-  at most 264 windows were checked. LVS traced the GDS's metal and vias to
-  the cells' pins; the kit has no device-level LVS deck.
+- The sign-off run signoff_05 passed every check of the release 1.1
+  layout but two goals, the table access rate and the power. Its DRC check
+  draws 88 of the die's 437 windows. The further draws made for release
+  1.0 (seeds 2 and 3) were not repeated, so at most 88 windows of this
+  layout were checked. LVS traced the GDS's metal and vias to the cells'
+  pins, because the kit has no device-level LVS deck.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
   shift timing at the top was not checked. It can be timed flat with the
   netlist, the SPEF and the shift SDC.
@@ -386,12 +410,14 @@ Not checked
   from the top was not tried.
 - The RAM models have typical timing only, at both corners. No port path
   passes through a RAM, but the models' internal paths and their minimum
-  period (923.3 ps slow, 636.3 ps fast) are estimates, as are the power and
+  period (927.0 ps slow, 628.1 ps fast) are estimates, as are the power and
   drop figures, which take the RAMs' typical power.
 - The kit has one set of RC figures, so the fast Liberty model was written
   with the same parasitics as the slow one, those of the slow corner.
-- One port of the slow model is past the port-timing tolerance (see
-  "Views"), with its cause not found.
+- The port-timing check drives the ports with no slew, and the models'
+  setup optimism at slow port edges (about 50 ports per corner over 5 ps
+  at 80 ps of slew on release 1.0, run handoff_03) was not measured on
+  release 1.1 (see "Views").
 - The reset and scan checks of the routed netlist are zero-delay gate-level
   simulations. They show function, reset values and chain order, not
   timing.

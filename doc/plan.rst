@@ -274,10 +274,11 @@ each bank reaches 1.000.
 Reported results
 ----------------
 
-Both results come from the layout of commit 661fe56 (RTL freeze ded04df,
-layout as in run route_07c), built from a clean checkout by ``make
-signoff`` in run signoff_04, whose own checks ran them before the sign-off
-run.
+The results below come from release 1.1, commit f5aa375 (RTL freeze
+9e80079, layout as in run route_08), built from a clean checkout by ``make
+signoff`` in run signoff_05. Its own checks gave the latency and the
+per-bank slack before the sign-off run, and the power is the sign-off
+run's.
 
 The lookup latency is counted by the testbench's latency run, in which ports
 00 and 15 each write a line of every bank whose sharers sit on far ports. The
@@ -323,42 +324,85 @@ bank's registers into the egress and the snoop queues.
      - Bank to egress, setup
      - Bank to egress, hold
    * - 0
-     - 28.8
-     - 45.4
-     - 138.1
-     - 39.9
+     - 43.5
+     - 52.2
+     - 104.6
+     - 40.7
    * - 1
-     - 42.9
-     - 55.5
-     - 103.8
-     - 39.3
+     - 42.1
+     - 46.7
+     - 125.5
+     - 31.4
    * - 2
-     - 38.8
-     - 44.7
-     - 121.0
-     - 44.8
+     - 47.5
+     - 40.8
+     - 95.7
+     - 32.8
    * - 3
-     - 48.0
-     - 42.5
-     - 73.3
-     - 26.8
+     - 60.9
+     - 49.1
+     - 88.0
+     - 14.1
 
 The worst path of each kind:
 
-- crossbar to bank, setup: ``g_port[2].u_ingress.second_entry[61]`` to
-  ``g_bank[0].u_bank.west_fifo_head_q[39]``, 28.8 ps;
-- crossbar to bank, hold: ``g_port[7].u_ingress.second_entry[26]`` to
-  ``g_bank[3].u_bank.west_fifo_tail_q[26]``, 42.5 ps;
-- bank to egress, setup: ``g_bank[3].u_bank.cand_addr_q[44]`` to
-  ``u_egress.multicast_addr[1]``, 73.3 ps;
-- bank to egress, hold: ``g_bank[3].u_bank.cand_addr_q[26]`` to
-  ``u_egress.multicast_addr[26]``, 26.8 ps.
+- crossbar to bank, setup: ``g_port[3].u_ingress.second_entry[63]`` to
+  ``g_bank[1].u_bank.west_fifo_head_q[19]``, 42.1 ps;
+- crossbar to bank, hold: ``g_port[7].u_ingress.second_entry[60]`` to
+  ``g_bank[2].u_bank.west_fifo_tail_q[64]``, 40.8 ps;
+- bank to egress, setup: ``g_bank[2].u_bank.cand_addr_q[44]`` to
+  ``u_egress.multicast_tag[2]``, 95.7 ps;
+- bank to egress, hold: ``g_bank[3].u_bank.cand_addr_q[8]`` to
+  ``u_egress.multicast_addr[8]``, 14.1 ps.
 
-Against run signoff_03 (layout route_06b), bank 0's crossbar-to-bank setup
-fell from 37.5 to 28.8 ps on the same path, after the scan-enable split
-and the routed hold repair of run route_07; the path was not traced further.
-The per-bank figures are the project's extraction, read in the same way as
-in signoff_03.
+Against release 1.0 (run signoff_04), the worst setup slack rose from
+28.8 ps (bank 0) to 42.1 ps (bank 1) into the banks and from 73.3 to
+88.0 ps into the egress. Hold slack into the egress fell at banks 1 to 3,
+most at bank 3 (26.8 to 14.1 ps), and stays above the 10 ps to which the
+tree stage repairs hold. The worst paths of release 1.1 were not traced
+further. The per-bank figures are the project's extraction, read in the
+same way as in signoff_04.
+
+Sign-off's power under the workload (``power_mw``) is 107.5 mW, above the
+goal of 105 mW, which is listed as pending (Power, above). ``make
+power-breakdown`` groups the run's instance table by role:
+
+.. list-table:: Cells and power by role, run signoff_05, typical corner
+   :header-rows: 1
+
+   * - Role
+     - Instances
+     - Power (mW)
+   * - SRAM macros
+     - 18
+     - 49.31
+   * - Registers
+     - 20,410
+     - 11.65
+   * - Clock-tree buffers
+     - 1,441
+     - 7.60
+   * - Clock gates (three of them in the RAM wrappers)
+     - 653
+     - 0.42
+   * - Hold buffers
+     - 2,081
+     - 0.05
+   * - Placement repair buffers
+     - 8,754
+     - 1.08
+   * - Slew repair, scan-enable and port buffers
+     - 2,869
+     - 0.07
+   * - Other logic
+     - 55,266
+     - 3.33
+   * - RAM power of the specification
+     -
+     - 34.00
+
+The table holds 73.52 mW, of which 2.44 mW is leakage. The routed layout
+has 91,474 standard cells, fill, decap and taps aside.
 
 Bank hash
 ---------
