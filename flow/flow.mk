@@ -196,16 +196,18 @@ $(BUILD_DIR)/equivalence/route/status.txt: $(LATE_DIR)/6_final.gds $(STAMPS)/equ
 	$(EQUIV_ENV) $(EQUIV_RUN) $(LATE_DIR)/6_final.v $(@D) scan
 
 # EQUIVALENCE CHECK ON A BROKEN NETLIST
-# The first inverter of the synthesized netlist that drives a host port
-# turns into a buffer, and the check must report the difference (exit 1;
-# no answer does not count). A broken gate inside a register's next state
-# can leave the checker without an answer instead, as a NAND2 turned AND2
-# did after the RAM clock gates changed the netlist's order.
+# The tie cell that holds ahb_hresp low turns into one that holds it high,
+# and the check must report the difference (exit 1; no answer does not
+# count). A broken gate in the logic, such as a NAND2 turned AND2 or an
+# inverted host output, left the checker without an answer on some
+# netlists, since it found no relation between the registers of the two.
 equivalence-bad: $(BUILD_DIR)/synth/$(DESIGN).v
 	mkdir -p $(BUILD_DIR)/equivalence/bad_input
-	awk 'BEGIN {RS = ";"; ORS = ";"} !done && /INVx[0-9]+_ASAP7_75t_[A-Z]+ / && /\.Y\(p[0-9][0-9]_/ \
-	    {sub(/INVx[0-9]+_ASAP7_75t_[A-Z]+/, "BUFx2_ASAP7_75t_R"); done = 1} {print}' \
+	awk 'BEGIN {RS = ";"; ORS = ";"} !done && /TIELOx1_ASAP7_75t_[A-Z]+ / && /\.L\(ahb_hresp\)/ \
+	    {sub(/TIELOx1/, "TIEHIx1"); sub(/\.L\(ahb_hresp\)/, ".H(ahb_hresp)"); done = 1} {print}' \
 	    $< | head -c -1 > $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v
+	cmp -s $< $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v \
+	    && { echo "equivalence-bad: no tie cell on ahb_hresp to break"; exit 1; }; \
 	$(EQUIV_ENV) $(EQUIV_RUN) $(BUILD_DIR)/equivalence/bad_input/$(DESIGN).v $(BUILD_DIR)/equivalence/bad; \
 	    status=$$?; cat $(BUILD_DIR)/equivalence/bad/status.txt; \
 	    if [ $$status -ne 1 ]; then echo "the broken netlist was not found different"; exit 1; fi

@@ -62,6 +62,8 @@ checks (29 of 30 and 19 of 20, survivors 23 and 107) passed on this RTL.
 ``make mutant-proofs`` proved both survivors again (invariant of 107 by PDR,
 miter of bank 2 for 23 in 20 s), and both bad twins failed as they must.
 The equivalence check's bad input, a NAND2 turned AND2, left the checker
-without an answer on the new netlist, whose gate order changed; the bad
-input now turns the inverter that drives a host port into a buffer, which
-the checker finds different.
+without an answer on the new netlist, whose gate order changed, and so did
+an inverted host output on the netlist with wider clock gates: the checker
+found no relation between the registers of the two netlists. The bad input
+now turns the tie cell of ``ahb_hresp`` from low to high, which the checker
+finds different (exit 1), and CI runs it.

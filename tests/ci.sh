@@ -30,6 +30,7 @@ step mutants make THREADS="$THREADS" mutants
 # FLOW
 step synth make THREADS="$THREADS" synth
 step equivalence make THREADS="$THREADS" equivalence
+step equivalence-bad make THREADS="$THREADS" equivalence-bad
 step floorplan make THREADS="$THREADS" floorplan
 step place make THREADS="$THREADS" place
 step picture make THREADS="$THREADS" picture
