@@ -558,6 +558,9 @@ clock arrival to the earliest, so that a link between leaves launches no
 earlier than it captures. Each chain keeps its ports, its port buffers and its
 length. No chain ends on a synchronizer stage (the design has none). In shift
 mode the SRAM chip enables are held off by ``scan_en`` in the SRAM wrappers.
+The clock gates of the ownership and payload RAM wrappers take ``scan_en``
+as their test enable, as every gate must for the scan check, so these RAMs
+are clocked in shift and kept idle by their enables.
 Shift runs at 100 MHz.
 
 ``scan_en`` gets its buffer tree at placement and again after global route.
