@@ -399,9 +399,9 @@ Not checked
 
 - The sign-off run signoff_05 passed every check of the release 1.1
   layout but two goals, the table access rate and the power. Its DRC check
-  draws 88 of the die's 437 windows. The further draws made for release
-  1.0 (seeds 2 and 3) were not repeated, so at most 88 windows of this
-  layout were checked. LVS traced the GDS's metal and vias to the cells'
+  draws 88 of the die's 437 windows, and the draws of seeds 2 and 3 on
+  the same GDS were clean as well (runs signoff_05b and signoff_05c); the
+  other windows were not checked. LVS traced the GDS's metal and vias to the cells'
   pins, because the kit has no device-level LVS deck.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
   shift timing at the top was not checked. It can be timed flat with the

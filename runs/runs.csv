@@ -60,3 +60,7 @@ route_08,finished layout with RAM gates and ramgate_01/cts_06/hold_01 steps (por
 route_09,route_08 with the place_11 setting (107.7 mW; port-register skew 35.8 ps at the slow corner: setting taken back),4,90064,,39118,,32.3,0.0,7.3,881 tracks over the reserve (free tracks),0,place_11_repair_buffers.rst
 handoff_03,hand-off views of release 1.0 rebuilt; p07_cpl_ready optimism traced to the full adders' CON to SN arcs,4,105039,,39118,,,,,,,handoff_03_full_adder_arc.rst
 signoff_05,full sign-off of release commit f5aa375 (SIGNOFF OPEN: goals bench_table_access_rate and power_mw pending),4,91474,14726,39118,,26.2,0.0,3.5,within free tracks,0,signoff_05.rst
+ci_05,CI from a clean clone of ce10eeb (36 steps; 24 min at 4 threads),4,91474,,39118,,23.2,0.0,6.9,within free tracks,0,ci_05.rst
+signoff_05b,DRC draw of seed 2 on the signoff_05 GDS (pass),4,,,,,,,,,,signoff_05.rst
+signoff_05r,release run (--release) on the signoff_05 build (SIGNOFF FAIL: goals only; 28 passed),4,91474,14726,39118,,26.2,0.0,3.5,,0,signoff_05.rst
+signoff_05c,DRC draw of seed 3 on the signoff_05 GDS (pass),4,,,,,,,,,,signoff_05.rst
