@@ -5,7 +5,7 @@ THREADS ?= 8
 CONFIG = signoff/mackenzie_bir.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all function mutants mutant-equivalence mutant-proofs mutant-proofs-bad early signoff ci model
+.PHONY: all function mutants mutant-equivalence mutant-proofs mutant-proofs-bad candidate-proof candidate-proof-bad early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
@@ -65,6 +65,19 @@ mutant-proofs-bad:
 	bash tests/mutants/prove_shared.sh $(MUTANT_DIR)/shared_bad broken_forward.patch slice_23.txt; \
 	[ $$? -eq 1 ] || { echo "shared-register proof passed a broken copy"; status=1; }; \
 	exit $$status
+
+# CANDIDATE FIELDS AT THE EGRESS
+# The proof of survivor 23 compares a bank's candidate fields only under
+# cand_valid. Two egress copies whose candidate fields differ wherever
+# cand_valid is low must give the same outputs in every cycle. The bad twin
+# lets the ownership read address follow bank 0's field while nothing is
+# granted and must see the proof fail.
+candidate-proof:
+	bash tests/mutants/prove_candidate.sh $(MUTANT_DIR)/candidate
+
+candidate-proof-bad:
+	bash tests/mutants/prove_candidate.sh $(MUTANT_DIR)/candidate_bad broken_candidate_read.patch; \
+	[ $$? -eq 1 ] || { echo "candidate-field proof passed a broken copy"; exit 1; }
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF.

@@ -26,6 +26,8 @@ step() {
 # FUNCTION
 step function make THREADS="$THREADS" function
 step mutants make THREADS="$THREADS" mutants
+step candidate-proof make candidate-proof
+step candidate-proof-bad make candidate-proof-bad
 
 # FLOW
 step synth make THREADS="$THREADS" synth
