@@ -352,7 +352,8 @@ libraries, from the functional SDC without its ``set_driving_cell`` lines.
        30 ps or 8 ps (the whole clock uncertainty), at both corners, with no
        port outside these bounds
 
-The models are at most 1.67 ps optimistic for setup (``p08_cpl_ready``,
+With the ports driven at zero slew, as that run's check drove them, the
+models are at most 1.67 ps optimistic for setup (``p08_cpl_ready``,
 slow corner), 1.00 ps for the late clock-to-output (``p12_cpl_data[11]``,
 fast corner), 0.39 ps for the early clock-to-output (``p13_cpl_valid``,
 fast corner) and less than 0.01 ps for hold. They are at most 1.30 ps
@@ -385,14 +386,56 @@ tolerance.
        unchanged, so any port whose worst setup path passes a full adder's
        ``CON`` to ``SN`` arc can be optimistic in later views.
 
-Run handoff_03 found a further weakness, on the release 1.0 layout. The
-port-timing check drives every port with no slew. With a slow edge at a
-port, flat timing lengthens the port wire's delay and the models' setup
-tables do not. With 80 ps on every input, 49 ports at the slow corner and
-50 at the fast one were more than 5 ps optimistic (up to 7.6 ps at
-``p10_ack_data[0]``), while hold moved by no more than 0.06 ps. This was
-not measured again on release 1.1, so the models' setup figures hold only
-for fast edges at the ports.
+Since run handoff_04 the port-timing check drives every input, ``clk``
+among them, with the functional SDC's driving cell (``BUFx4_ASAP7_75t_R``),
+in flat timing and in the top alike. A model input carries its port net,
+wire included, as one pin capacitance, so a driver at the top sees a
+lumped load and its delay comes out longer than in flat timing (19.2 ps
+against 15.1 ps at ``clk``, slow corner). The clock then arrives late in
+the model, and so does data at a port with a long port net. Setup and the
+late clock-to-output stay within their tolerance, but hold and the early
+clock-to-output are optimistic, and the listed misses carry bounds that
+the integrator adds to the hold checks at these pins.
+
+.. list-table:: Listed misses with driven inputs (run handoff_04)
+   :header-rows: 1
+
+   * - Figure
+     - Ports
+     - Slow, worst and bound
+     - Fast, worst and bound
+   * - Early clock-to-output
+     - every output (1,201)
+     - 3.81 ps, 4.5 ps
+     - 3.31 ps, 4.0 ps
+   * - Input hold, ``p*_ack_data[*]``
+     - 33 slow, 27 fast
+     - 12.07 ps, 12.5 ps
+     - 5.80 ps, 6.5 ps
+   * - Input hold, ``p*_req_data[*]``
+     - 111 slow, 81 fast
+     - 10.12 ps, 10.5 ps
+     - 4.71 ps, 5.0 ps
+   * - Input hold, ``scan_in[*]``
+     - 2 at each corner
+     - 7.40 ps, 8.0 ps
+     - 4.27 ps, 5.0 ps
+   * - Input hold, ``ahb_hwdata[*]``, ``p*_ack_valid``, ``p*_cpl_ready``
+     - 4 slow, 1 fast
+     - 3.29 ps, 2.5 to 4.0 ps
+     - 1.52 ps, 2.0 ps
+
+The hold optimism follows the pin capacitance. No port below 9 fF is over
+the 1.3 ps tolerance, and every port above 15 fF is. The bounds hold for
+this driving cell. Buffers at the long port nets' pins would remove the
+input misses, which was not tried on release 1.1.
+
+With an ideal edge at the inputs instead, the models' setup tables rise
+more slowly with the edge than flat timing does (up to 7.9 ps optimistic
+at 80 ps, run handoff_04, about 50 ports per corner over 5 ps as in run
+handoff_03). At the driving cell's edge the lumped load covers this, so a
+top that drives these pins with a much slower edge should add that margin
+to their setup.
 
 Not checked
 -----------
@@ -414,10 +457,9 @@ Not checked
   drop figures, which take the RAMs' typical power.
 - The kit has one set of RC figures, so the fast Liberty model was written
   with the same parasitics as the slow one, those of the slow corner.
-- The port-timing check drives the ports with no slew, and the models'
-  setup optimism at slow port edges (about 50 ports per corner over 5 ps
-  at 80 ps of slew on release 1.0, run handoff_03) was not measured on
-  release 1.1 (see "Views").
+- The port-timing check drives the ports with the functional SDC's
+  driving cell only. Another driver at the top moves the listed misses'
+  figures (see "Views").
 - The reset and scan checks of the routed netlist are zero-delay gate-level
   simulations. They show function, reset values and chain order, not
   timing.

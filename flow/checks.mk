@@ -136,7 +136,8 @@ MODEL_SDC     = $(CHECK_DIR)/model.sdc
 # may take a sixth of the clock uncertainty of the check that its figure
 # feeds: 5 ps of the 30 ps for setup and the late clock-to-output, 1.3 ps of
 # the 8 ps for hold and the early clock-to-output. On the pessimistic side,
-# which hides no miss at the top, it may take the whole uncertainty.
+# which hides no miss at the top, it may take the whole uncertainty. Both
+# sides drive the inputs as the functional SDC does, clk included.
 LATE_TOLERANCE_PS  = 5
 EARLY_TOLERANCE_PS = 1.3
 LATE_PESSIMISM_PS  = 30
@@ -148,7 +149,8 @@ TIMING_DIR = $(CHECK_DIR)/port_timing
 # One session: source (layout or model), corner, report, further variables.
 define timing_session
 $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=port_timing_$(1)_$(2) \
-	        TIMING_SOURCE=$(1) CHECK_CORNER=$(2) TIMING_REPORT=$(3) CHECK_SDC=$(MODEL_SDC) $(4) > /dev/null 2>&1 \
+	        TIMING_SOURCE=$(1) CHECK_CORNER=$(2) TIMING_REPORT=$(3) CHECK_SDC=$(MODEL_SDC) DRIVE_SDC=$(FUNC_SDC) $(4) \
+	        > /dev/null 2>&1 \
 	        || { tail -15 $(CHECK_DIR)/logs/port_timing_$(1)_$(2).log; exit 1; }
 endef
 
@@ -173,7 +175,7 @@ handoff: $(CHECK_DEF) $(CHECK_SPEF)
 	        > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/handoff_$$mode.log; exit 1; }; \
 	    echo "sdc: mode $$mode, written from constraints/$$mode.sdc at the slow corner" >> $(HANDOFF_DIR)/MANIFEST; \
 	done
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(MODEL_SDC)
+	grep -v -E '^ *(set_driving_cell|set_input_transition) ' $(FUNC_SDC) > $(MODEL_SDC)
 	spef=$$(ls $(HANDOFF_DIR)/$(DESIGN).spef 2> /dev/null); for corner in slow fast; do \
 	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	        CHECK_CORNER=$$corner CHECK_SDC=$(MODEL_SDC) CHECK_SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -215,7 +217,8 @@ handoff-bad: $(HANDOFF_DIR)/$(DESIGN).lef
 
 # The bad fast model is written from the layout without its parasitics, as
 # a view of an earlier stage would be, and the comparison must fail on it.
-# It must fail on a missing report too.
+# It must fail on a missing report too, and on a model report whose ports
+# were driven otherwise than flat timing's.
 BAD_TIMING_DIR = $(CHECK_DIR)/bad/port_timing
 
 handoff-timing-bad: $(TIMING_DIR)/layout_fast.txt
@@ -231,3 +234,7 @@ handoff-timing-bad: $(TIMING_DIR)/layout_fast.txt
 	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(COMPARE_BOUNDS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/model_slow.txt \
 	    > $(BAD_TIMING_DIR)/missing.log; then echo "handoff_compare.tcl passed a missing report"; exit 1; fi
 	grep '^FAIL' $(BAD_TIMING_DIR)/missing.log
+	sed '1s/ drive .*/ drive none/' $(TIMING_DIR)/model_fast.txt > $(BAD_TIMING_DIR)/undriven_fast.txt
+	if tclsh $(PROJECT_DIR)/flow/handoff_compare.tcl $(COMPARE_BOUNDS) $(TIMING_MISSES) $< $(BAD_TIMING_DIR)/undriven_fast.txt \
+	    > $(BAD_TIMING_DIR)/undriven.log; then echo "handoff_compare.tcl passed an undriven model report"; exit 1; fi
+	grep '^FAIL' $(BAD_TIMING_DIR)/undriven.log

@@ -15,10 +15,12 @@ if {![string is double -strict $late_tolerance] || ![string is double -strict $e
 }
 
 # LISTED MISSES
-# A port over its tolerance that the misses file names, with a difference
-# no larger than the file gives, is reported as a listed miss and does not
-# fail the check. Any other port over its tolerance fails it.
-set misses [dict create]
+# A port over its tolerance that a line of the misses file names, with a
+# difference no larger than that line gives, is reported as a listed miss
+# and does not fail the check. Any other port over its tolerance fails it.
+# A line may name a group of ports with * (p*_req_data[*]). Brackets match
+# themselves, and the first line that names a port is the one that counts.
+set misses {}
 set channel [open $misses_path]
 foreach line [split [read $channel] \n] {
     set line [string trim $line]
@@ -27,10 +29,20 @@ foreach line [split [read $channel] \n] {
         puts "FAIL $misses_path: unparsed line '$line'"
         exit 1
     }
-    dict set misses "$corner $direction $label $port" $bound
+    lappend misses [list "$corner $direction $label" [string map {\[ \\[ \] \\]} $port] $bound]
 }
 close $channel
 set listed_total 0
+
+proc listed_bound {figure port} {
+    foreach miss $::misses {
+        lassign $miss key pattern bound
+        if {$key eq $figure && [string match $pattern $port]} {
+            return $bound
+        }
+    }
+    return ""
+}
 
 proc result {ok text} {
     upvar #0 failures failures
@@ -50,8 +62,8 @@ proc read_report {path} {
     set channel [open $path]
     set lines [split [string trim [read $channel]] \n]
     close $channel
-    if {![regexp {^source (layout|model) corner (\S+)$} [lindex $lines 0] -> source corner]} {
-        result 0 "$path: no header line"
+    if {![regexp {^source (layout|model) corner (\S+) drive (\S.*)$} [lindex $lines 0] -> source corner drive]} {
+        result 0 "$path: no header line with the corner and the port drive"
         return {}
     }
     if {![regexp {^end (\d+) ports$} [lindex $lines end] -> count] || $count != [llength $lines] - 2} {
@@ -70,7 +82,7 @@ proc read_report {path} {
             return {}
         }
     }
-    return [list $corner $ports]
+    return [list $corner $drive $ports]
 }
 
 # COMPARISON
@@ -81,10 +93,14 @@ foreach {layout_path model_path} [lrange $argv 5 end] {
     if {![llength $layout] || ![llength $model]} {
         continue
     }
-    lassign $layout corner layout_ports
-    lassign $model model_corner model_ports
+    lassign $layout corner layout_drive layout_ports
+    lassign $model model_corner model_drive model_ports
     if {$corner ne $model_corner} {
         result 0 "$model_path: corner $model_corner against $corner"
+        continue
+    }
+    if {$layout_drive ne $model_drive} {
+        result 0 "$corner: the ports are driven by '$layout_drive' in flat timing and by '$model_drive' in the top"
         continue
     }
     set names [lsort [dict keys $layout_ports]]
@@ -135,9 +151,9 @@ foreach {layout_path model_path} [lrange $argv 5 end] {
                 incr over_pessimistic
             }
             if {$optimism > $tolerance} {
-                set key "$corner $direction $label $port"
-                if {[dict exists $misses $key] && $optimism <= [dict get $misses $key]} {
-                    lappend listed [format "%s %.3f ps" $port $optimism]
+                set bound [listed_bound "$corner $direction $label" $port]
+                if {$bound ne "" && $optimism <= $bound} {
+                    lappend listed [list $optimism $port]
                 } else {
                     incr over
                 }
@@ -161,7 +177,9 @@ foreach {layout_path model_path} [lrange $argv 5 end] {
             append text ", $over_pessimistic pessimistic by over $pessimism ps"
         }
         if {[llength $listed]} {
-            append text ", listed misses over $tolerance ps: [join $listed {, }]"
+            set listed [lsort -real -decreasing -index 0 $listed]
+            append text [format ", listed misses over %s ps: %d, the largest %.3f ps at %s" \
+                $tolerance [llength $listed] {*}[lindex $listed 0]]
             incr listed_total [llength $listed]
         }
         if {[llength $single]} {

@@ -24,6 +24,11 @@ if {$source eq "model"} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
     read_lef $views.lef
+
+    # The corner's cell libraries give the top the driving cell of the ports.
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty $lib
+    }
     read_liberty ${views}_$corner.lib
 
     set channel [open $views.v]
@@ -164,6 +169,21 @@ if {$source eq "model"} {
     }
 }
 
+# PORT DRIVE
+# Every input, the clock among them, is driven as the functional constraints
+# drive it, in flat timing and in the top alike. The models are written
+# without port drivers, so the drive comes from that SDC here.
+set channel [open $::env(DRIVE_SDC)]
+set drives [regexp -all -inline -line {^\s*(?:set_driving_cell|set_input_transition)\s.*$} [read $channel]]
+close $channel
+if {![llength $drives]} {
+    error "handoff_timing: $::env(DRIVE_SDC) drives no input"
+}
+foreach drive $drives {
+    eval $drive
+}
+set drive [join [lmap line $drives {string trim $line}] "; "]
+
 # PORT DELAYS
 # Every port is timed against the clock port's own edge with no uncertainty,
 # so that a slack reads as the port's setup, hold or clock-to-output time.
@@ -203,7 +223,7 @@ foreach port [concat $inputs $outputs] {
     }
 }
 set out [open $::env(TIMING_REPORT) w]
-puts $out "source $source corner $::env(CHECK_CORNER)"
+puts $out "source $source corner $::env(CHECK_CORNER) drive $drive"
 puts $out [join [lsort $lines] \n]
 puts $out "end [llength $lines] ports"
 close $out

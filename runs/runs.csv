@@ -64,3 +64,4 @@ ci_05,CI from a clean clone of ce10eeb (36 steps; 24 min at 4 threads),4,91474,,
 signoff_05b,DRC draw of seed 2 on the signoff_05 GDS (pass),4,,,,,,,,,,signoff_05.rst
 signoff_05r,release run (--release) on the signoff_05 build (SIGNOFF FAIL: goals only; 28 passed),4,91474,14726,39118,,26.2,0.0,3.5,,0,signoff_05.rst
 signoff_05c,DRC draw of seed 3 on the signoff_05 GDS (pass),4,,,,,,,,,,signoff_05.rst
+handoff_04,port timing of the views with inputs driven as the functional SDC (release 1.1; 2663 listed misses),4,91474,,39118,,,,,,,handoff_04_input_slew.rst
