@@ -9,6 +9,7 @@
   "rtl/bir_bank_trackers.v",
   "rtl/bir_cpl_path.v",
   "rtl/bir_cpl_queue.v",
+  "rtl/bir_cpl_side.v",
   "rtl/bir_ecc_decode.v",
   "rtl/bir_ecc_encode.v",
   "rtl/bir_egress.v",

@@ -134,12 +134,26 @@ Completion path
 
 Each port takes one completion a cycle. Completions come from the
 banks' completion FIFOs (requests without a tracker) and from the central
-tracker completion register. Per-port arbiters in the central band take the
-central completion first and the bank FIFO heads in round robin, and send one
-completion a cycle to the port's four-entry queue at the edge, against
-credits. A port whose host does not take completions for ``CPL_LIMIT`` ticks
-has its completions discarded and counted, so one stopped host cannot block
-the shared FIFOs and trackers.
+tracker completion queue. Per-port arbiters take the central completion
+first and the bank FIFO heads in round robin, and send one completion a
+cycle to the port's four-entry queue at the edge, against credits. A port
+whose host does not take completions for ``CPL_LIMIT`` ticks has its
+completions discarded and counted, so one stopped host cannot block the
+shared FIFOs and trackers.
+
+The arbiters, push registers and credit counters are built in two side
+parts, one for ports 00 to 07 and one for 08 to 15, apart from the central
+part with the payload read and the central queue. Each side part can then be
+held with its ports' queues in its half of the core. Every bank FIFO head
+goes to both sides, and either side's grant pops it.
+
+We put no register at the handover, so the completion path keeps the cycle
+behaviour of release 1.1. A bank FIFO head still reaches a side part and
+returns as its pop within one cycle, and the central queue's head and pop
+cross half the die. Before the split the whole path stood at one edge, so the
+banks on the far side already had a loop of that length. A register on the
+bank heads would add a cycle to every bank completion, and each bank would
+have to show its next entry as well to pop one a cycle.
 
 Throughput under spread traffic
 -------------------------------

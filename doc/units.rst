@@ -48,7 +48,11 @@ Hierarchy
    * - ``u_cpl_path``
      - ``bir_cpl_path``
      - tracker completion: payload read, completion message, clear-busy
-       return; per-port completion arbiters and credits
+       return, three-entry central completion queue
+   * - ``u_cpl_west``, ``u_cpl_east``
+     - ``bir_cpl_side``
+     - completion side: arbiters, push registers and credits of ports 00 to
+       07 and 08 to 15
    * - ``u_payload``
      - ``bir_sram_payload``
      - wrapper of the ``fakeregfile_64x64`` payload RAM, inside
@@ -301,12 +305,21 @@ Completion path interface
 (round robin over banks, one a cycle), reads the payload RAM at
 ``{bank, entry}`` (``payload_re``, ``payload_raddr``, ``payload_rdata`` a
 cycle later), and one cycle after that drives ``clear_*`` to the bank and,
-unless the kind is eviction, a completion for the requester (status ``DONE``
-or ``TIMEOUT``). It also holds the per-port completion arbiters: each port
-takes one completion a cycle from the central tracker completion register
-(first priority) or from a bank FIFO head addressed to it (round robin), and
-sends it to the port's ``bir_cpl_queue`` when it has a credit (four per port).
-A queue returns a credit pulse when an entry leaves or is discarded.
+unless the kind is eviction, puts a completion for the requester (status
+``DONE`` or ``TIMEOUT``) into the central completion queue. The queue's head
+goes to both sides as ``central_valid``, ``central_port[3:0]`` and
+``central_word[13:0]``, and it is popped when the port's ``credit_ok`` bit is
+high.
+
+Each ``bir_cpl_side`` (``EAST`` = 0 for ports 00 to 07, 1 for 08 to 15)
+holds the per-port completion arbiters of its eight ports. A port takes one
+completion a cycle from the central queue head (first priority) or from a
+bank FIFO head addressed to it (round robin), and sends it to the port's
+``bir_cpl_queue`` when it has a credit (four per port). Every bank's FIFO head
+goes to both sides, and the top ORs the two sides' pops into ``cplq_pop``.
+The side's generate blocks keep the top's port numbers
+(``u_cpl_east.g_port[12]`` serves ``g_port[12].u_cpl_queue``). A queue returns
+a credit pulse when an entry leaves or is discarded.
 
 Owner interface
 ---------------

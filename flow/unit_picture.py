@@ -20,7 +20,7 @@ UNITS = [
     ("bank2", "bank 2", "#138a7a", r"g_bank\[2\]\."),
     ("bank3", "bank 3", "#7cc96a", r"g_bank\[3\]\."),
     ("xbar", "crossbar", "#ff5a00", r"u_xbar_(west|east)\."),
-    ("egress", "egress, completion path, payload", "#d62728", r"u_(egress|cpl_path|payload)\."),
+    ("egress", "egress, completion path, payload", "#d62728", r"u_(egress|cpl_path|cpl_west|cpl_east|payload)\."),
     ("owner", "ownership table, AHB-Lite", "#9c5fc4", r"u_owner\."),
     ("port", "ports", "#d8c46a", r"g_port\[\d+\]\."),
 ]

@@ -1,4 +1,4 @@
-// Tracker completion through the payload RAM, and the per-port completion arbiters.
+// Tracker completion through the payload RAM into the central completion queue.
 module bir_cpl_path #(
   parameter BANKS = 8
 ) (
@@ -21,23 +21,16 @@ module bir_cpl_path #(
   output reg [2:0]           clear_entry,
   output reg [63:0]          clear_payload,
 
-  // BANK COMPLETION FIFO HEADS
-  input      [BANKS-1:0]     cplq_valid,
-  input      [4*BANKS-1:0]   cplq_port,
-  input      [14*BANKS-1:0]  cplq_data,
-  output     [BANKS-1:0]     cplq_pop,
-
-  // PORT COMPLETION QUEUES
-  output     [15:0]          push_valid,
-  output     [14*16-1:0]     push_data,
-  input      [15:0]          queue_credit
+  // CENTRAL COMPLETION TO THE SIDES
+  output                     central_valid,
+  output     [3:0]           central_port,
+  output     [13:0]          central_word,
+  input      [15:0]          credit_ok         // ports with a free completion queue entry
 );
 
   localparam [3:0] STATUS_DONE = 4'd0;
   localparam [3:0] STATUS_TIMEOUT = 4'd2;
   localparam [1:0] KIND_EVICT = 2'd2;
-
-  wire [15:0] credit_ok;        // ports with a free completion queue entry
 
   // CENTRAL COMPLETION QUEUE
   // Three entries with the head in the first. A grant is allowed while the
@@ -50,8 +43,6 @@ module bir_cpl_path #(
   reg  [2:0]  read_entry;
   reg         read_timeout;
 
-  wire [3:0]  central_port = central_entry[0][14:11];
-  wire [13:0] central_word = {central_entry[0][10] ? STATUS_TIMEOUT : STATUS_DONE, central_entry[0][9:0]};
   wire        central_pop = central_full[0] & credit_ok[central_port];
   wire        room = ~central_full[2] & ~(central_full[1] & read_valid);
 
@@ -130,6 +121,10 @@ module bir_cpl_path #(
     end
   end
 
+  assign central_valid = central_full[0];
+  assign central_port = central_entry[0][14:11];
+  assign central_word = {central_entry[0][10] ? STATUS_TIMEOUT : STATUS_DONE, central_entry[0][9:0]};
+
   // COMPLETION FROM THE PAYLOAD
   wire        central_push = read_valid & (payload_rdata[61:60] != KIND_EVICT);
   wire [14:0] read_completion = {payload_rdata[49:46], read_timeout, payload_rdata[59:50]};
@@ -153,111 +148,5 @@ module bir_cpl_path #(
         central_entry[e] <= central_entry[(e + 1) % 3];
     end
   end
-
-  // BANK HEADS BY PORT
-  reg [16*BANKS-1:0] head_for_port;   // one-hot port of each bank's head
-
-  integer q;
-
-  always @* begin
-    for (k = 0; k < BANKS; k = k + 1)
-      for (q = 0; q < 16; q = q + 1)
-        head_for_port[16*k+q] = cplq_valid[k] & (cplq_port[4*k+:4] == q[3:0]);
-  end
-
-  // PORT ARBITERS
-  // The central completion goes first, and the bank FIFO heads share the
-  // rest in round robin.
-  wire [16*BANKS-1:0] bank_grant_all;
-
-  genvar port;
-  genvar bank;
-  generate
-    for (port = 0; port < 16; port = port + 1) begin : g_port
-      localparam [3:0] PORT_ID = port;
-
-      wire             central_here = central_full[0] & (central_port == PORT_ID);
-      wire             take_central = central_here & credit_ok[port];
-      wire [BANKS-1:0] bank_request;
-      wire [BANKS-1:0] bank_grant;
-      wire             bank_taken = |bank_grant;
-      wire             push = take_central | bank_taken;
-
-      for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_request
-        assign bank_request[bank] = head_for_port[16*bank+port] & credit_ok[port] & ~central_here;
-        assign bank_grant_all[16*bank+port] = bank_grant[bank];
-      end
-
-      bir_rr_arbiter #(
-        .WIDTH (BANKS)
-      ) u_arbiter (
-        .clk     (clk),
-        .rst     (rst),
-        .request (bank_request),
-        .advance (bank_taken),
-        .grant   (bank_grant)
-      );
-
-      // WORD MUX
-      reg [13:0] bank_word;
-      integer j;
-
-      always @* begin
-        bank_word = 14'd0;
-        for (j = 0; j < BANKS; j = j + 1)
-          bank_word = bank_word | ({14{bank_grant[j]}} & cplq_data[14*j+:14]);
-      end
-
-      // PUSH REGISTER
-      reg        out_valid;
-      reg [13:0] out_data;
-
-      always @(posedge clk) begin
-        if (rst)
-          out_valid <= 1'b0;
-        else
-          out_valid <= push;
-      end
-
-      always @(posedge clk) begin
-        if (push)
-          out_data <= take_central ? central_word : bank_word;
-      end
-
-      // QUEUE CREDITS
-      // Both outcomes of push are prepared ahead, since push settles late.
-      reg        available;
-      reg  [2:0] credit;
-      wire [2:0] credit_kept = credit + {2'b0, queue_credit[port]};
-      wire [2:0] credit_spent = credit_kept - 3'd1;
-
-      always @(posedge clk) begin
-        if (rst) begin
-          credit <= 3'd4;
-          available <= 1'b1;
-        end else if (push) begin
-          credit <= credit_spent;
-          available <= |credit_spent;
-        end else begin
-          credit <= credit_kept;
-          available <= |credit_kept;
-        end
-      end
-
-      assign credit_ok[port] = available;
-      assign push_valid[port] = out_valid;
-      assign push_data[14*port+:14] = out_data;
-    end
-  endgenerate
-
-  // BANK FIFO POPS
-  reg [BANKS-1:0] pop;
-
-  always @* begin
-    for (k = 0; k < BANKS; k = k + 1)
-      pop[k] = |bank_grant_all[16*k+:16];
-  end
-
-  assign cplq_pop = pop;
 
 endmodule

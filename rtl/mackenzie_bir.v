@@ -563,6 +563,12 @@ module mackenzie_bir #(
   wire [4*BANKS-1:0]   cplq_port;
   wire [14*BANKS-1:0]  cplq_data;
   wire [BANKS-1:0]     cplq_pop;
+  wire [BANKS-1:0]     west_cplq_pop;
+  wire [BANKS-1:0]     east_cplq_pop;
+  wire                 central_valid;
+  wire [3:0]           central_port;
+  wire [13:0]          central_word;
+  wire [15:0]          cpl_credit_ok;
   wire [BANKS-1:0]     region_busy;
   wire [BANKS-1:0]     maint_valid;
   wire [7:0]           maint_set;
@@ -826,14 +832,52 @@ module mackenzie_bir #(
     .clear_valid   (clear_valid),
     .clear_entry   (clear_entry),
     .clear_payload (clear_payload),
+    .central_valid (central_valid),
+    .central_port  (central_port),
+    .central_word  (central_word),
+    .credit_ok     (cpl_credit_ok)
+  );
+
+  // COMPLETION SIDES
+  bir_cpl_side #(
+    .BANKS (BANKS),
+    .EAST  (0)
+  ) u_cpl_west (
+    .clk           (clk),
+    .rst           (rst),
+    .central_valid (central_valid),
+    .central_port  (central_port),
+    .central_word  (central_word),
+    .credit_ok     (cpl_credit_ok[7:0]),
     .cplq_valid    (cplq_valid),
     .cplq_port     (cplq_port),
     .cplq_data     (cplq_data),
-    .cplq_pop      (cplq_pop),
-    .push_valid    (cpl_push_valid),
-    .push_data     (cpl_push_data),
-    .queue_credit  (cpl_credit)
+    .cplq_pop      (west_cplq_pop),
+    .push_valid    (cpl_push_valid[7:0]),
+    .push_data     (cpl_push_data[111:0]),
+    .queue_credit  (cpl_credit[7:0])
   );
+
+  bir_cpl_side #(
+    .BANKS (BANKS),
+    .EAST  (1)
+  ) u_cpl_east (
+    .clk           (clk),
+    .rst           (rst),
+    .central_valid (central_valid),
+    .central_port  (central_port),
+    .central_word  (central_word),
+    .credit_ok     (cpl_credit_ok[15:8]),
+    .cplq_valid    (cplq_valid),
+    .cplq_port     (cplq_port),
+    .cplq_data     (cplq_data),
+    .cplq_pop      (east_cplq_pop),
+    .push_valid    (cpl_push_valid[15:8]),
+    .push_data     (cpl_push_data[223:112]),
+    .queue_credit  (cpl_credit[15:8])
+  );
+
+  assign cplq_pop = west_cplq_pop | east_cplq_pop;
 
   bir_sram_payload u_payload (
     .clk           (clk),

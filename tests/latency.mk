@@ -8,7 +8,7 @@ LATENCY_CHECK   = python3 $(PROJECT_DIR)/tests/latency_check.py --limit $(LATENC
 LATENCY_NETLIST ?= $(BUILD_DIR)/flow/6_final.v
 LATE_SNOOP_PORT ?= 8
 
-BENCH_SOURCES := $(PROJECT_DIR)/tb/bench.f $(addprefix $(PROJECT_DIR)/,$(shell cat $(PROJECT_DIR)/tb/bench.f))
+BENCH_SOURCES := $(PROJECT_DIR)/tb/bench.f $(addprefix $(PROJECT_DIR)/,$(shell cat $(PROJECT_DIR)/tb/bench.f)) $(wildcard $(PROJECT_DIR)/rtl/*.v)
 
 # The RAM wrappers hold the kit's clock gate, whose model is read from the
 # kit where it lies.
@@ -17,11 +17,12 @@ KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 .PHONY: latency-rtl latency-gates latency-gates-bad
 
 # RTL
-# Built as tests/run_bench.sh builds the bench, in a folder of its own.
+# Built as tests/run_bench.sh builds the bench, in a folder of its own, with
+# modules missing from tb/bench.f found in rtl/.
 $(LATENCY_DIR)/rtl/bir_tb: $(BENCH_SOURCES)
 	mkdir -p $(@D)
 	cd $(PROJECT_DIR) && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module bir_tb $(KIT_SEQ_MODEL) -f tb/bench.f -Mdir $(@D) -o bir_tb > $(@D)/build.log 2>&1 \
+	    --top-module bir_tb $(KIT_SEQ_MODEL) -f tb/bench.f -y rtl -Mdir $(@D) -o bir_tb > $(@D)/build.log 2>&1 \
 	    || { grep -E '%Error' $(@D)/build.log | head -20; echo "bench build failed, see $(@D)/build.log"; exit 1; }
 
 latency-rtl: $(LATENCY_DIR)/rtl/bir_tb

@@ -37,10 +37,12 @@ esac
 # kit where it lies.
 CELLS="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
+# tb/bench.f lists the RTL files of release 1.1, so a module added since is
+# found in rtl/ by its file name.
 BUILD=build/bench
 mkdir -p "$BUILD"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module bir_tb "$CELLS" -f tb/bench.f -Mdir "$BUILD" -o bir_tb > "$BUILD/build.log" 2>&1
+  --top-module bir_tb "$CELLS" -f tb/bench.f -y rtl -Mdir "$BUILD" -o bir_tb > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/bir_tb" ]; then
   grep -E "%Error" "$BUILD/build.log" | head -20
   echo "bench build failed, see $BUILD/build.log"
