@@ -13,7 +13,7 @@ mkdir -p build/bench
 # The RAM wrappers hold the kit's clock gate, whose model is read from the
 # kit where it lies.
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-poppy sim "$cells" -f tb/bench.f --top bir_tb --seed "$seed" --timescale 1ns/1ps --build-threads 4 "${extra[@]}" "$@" > "$log" 2>&1
+poppy sim "$cells" -f tb/bench.f -y rtl --top bir_tb --seed "$seed" --timescale 1ns/1ps --build-threads 4 "${extra[@]}" "$@" > "$log" 2>&1
 status=$?
 last=$(grep -v '^- ' "$log" | tail -1)
 echo "$mode: $last"
