@@ -5,7 +5,7 @@ THREADS ?= 8
 CONFIG = signoff/mackenzie_bir.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all function mutants mutant-equivalence mutant-proofs mutant-proofs-bad early signoff ci model
+.PHONY: all function rtl-equivalence rtl-equivalence-bad mutants mutant-equivalence mutant-proofs mutant-proofs-bad early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
@@ -19,6 +19,21 @@ all: place picture
 # The testbench on the RTL, through the sign-off command's own bench check.
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function -j $(THREADS)
+
+# RTL EQUIVALENCE
+# The RTL against the release 1.1 RTL, for a change meant to keep every cycle.
+# The sides' port registers were those of u_cpl_path. The bad input gives the
+# east side the west ports' bank heads, and the proof must fail on it.
+RTL_REFERENCE ?= f5aa375
+RTL_MOVED = u_cpl_path.g_port=u_cpl_west.g_port u_cpl_path.g_port=u_cpl_east.g_port
+
+rtl-equivalence:
+	nice bash tests/rtl_equivalence.sh $(RTL_REFERENCE) $(BUILD_DIR)/rtl_equivalence - $(RTL_MOVED)
+
+rtl-equivalence-bad:
+	nice bash tests/rtl_equivalence.sh $(RTL_REFERENCE) $(BUILD_DIR)/rtl_equivalence_bad \
+	    tests/rtl_equivalence_bad.patch $(RTL_MOVED); \
+	[ $$? -eq 1 ] || { echo "RTL equivalence passed a broken copy"; exit 1; }
 
 # COVERAGE AND MUTANTS
 mutants:
