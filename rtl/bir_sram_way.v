@@ -11,13 +11,24 @@ module bir_sram_way (
 
   // Scan shift must not disturb the stored table.
   wire chip_enable = enable & ~scan_en;
+  wire macro_clk;
+
+  // The macro draws clock power on every edge, so its clock runs only in
+  // cycles that access the way. In shift the gate opens on scan_en and the
+  // chip enable keeps the macro idle.
+  ICGx1_ASAP7_75t_R u_clock_gate (
+    .CLK  (clk),
+    .ENA  (chip_enable),
+    .SE   (scan_en),
+    .GCLK (macro_clk)
+  );
 
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable)
   );
 
