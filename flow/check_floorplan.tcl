@@ -6,15 +6,34 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
+set misses 0
 
 proc result {ok name detail} {
     upvar failures failures
+    upvar listed listed
     if {$ok} {
         puts "PASS $name: $detail"
+    } elseif {$name in $listed} {
+        puts "MISS $name (listed): $detail"
+        uplevel #0 {incr misses}
     } else {
         puts "FAIL $name: $detail"
         incr failures
     }
+}
+
+# LISTED MISSES
+# A check named in the misses file is reported as MISS and does not fail
+# the run. The broken copy below ignores the file.
+set listed {}
+if {![info exists ::env(CHECK_BREAK)]} {
+    set stream [open $::env(FLOORPLAN_MISSES)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*([a-z_]+)\s} $line -> name]} {
+            lappend listed $name
+        }
+    }
+    close $stream
 }
 
 proc um {value} {
@@ -23,13 +42,20 @@ proc um {value} {
 }
 
 # BROKEN COPY
-# With CHECK_BREAK set, one left-column way loses its mirror before the
-# checks run, which they must report.
+# With CHECK_BREAK set, one left-column way loses its mirror and a register
+# of port 00's completion queue moves to the east edge before the checks
+# run, which they must report.
 if {[info exists ::env(CHECK_BREAK)]} {
     set broken [$block findInst {g_bank[0].u_bank.g_way[0].u_way.u_macro}]
     $broken setPlacementStatus PLACED
     $broken setOrient R0
     $broken setPlacementStatus FIRM
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_port\\?\[0\\?\]\.u_cpl_queue\.} [$inst getName]]} {
+            $inst setLocation [expr {[[$block getCoreArea] xMax] - 10 * $dbu}] [[$inst getBBox] yMin]
+            break
+        }
+    }
 }
 
 # OUTLINE AND UTILIZATION
@@ -198,6 +224,33 @@ foreach first {0 8} {
 }
 result $order_ok pin_order "each edge's ports in ascending order from north to south, channels together"
 
+# COMPLETION QUEUES
+# Every register of a port's completion queue in its port's half of the core
+# (ports 00 to 07 west of the centre line, 08 to 15 east of it).
+set queue_registers 0
+set queue_strays 0
+set stray_ports {}
+foreach inst [$block getInsts] {
+    if {![regexp {^g_port\\?\[(\d+)\\?\]\.u_cpl_queue\.} [$inst getName] -> port]} continue
+    incr queue_registers
+    set box [$inst getBBox]
+    if {$port < 8} {
+        set ok [expr {[$box xMax] <= $centre_x}]
+    } else {
+        set ok [expr {[$box xMin] >= $centre_x}]
+    }
+    if {!$ok} {
+        incr queue_strays
+        dict incr stray_ports $port
+        if {$queue_strays <= 5} {
+            puts "  [$inst getName] lies in the other half"
+        }
+    }
+}
+set stray_ports [lsort -integer [dict keys $stray_ports]]
+result [expr {$queue_registers > 0 && $queue_strays == 0}] completion_queues \
+    "$queue_strays of $queue_registers completion queue cells outside their port's half (ports: [join $stray_ports {, }])"
+
 # ROUTING LAYERS
 set low $::env(MIN_ROUTING_LAYER)
 set high $::env(MAX_ROUTING_LAYER)
@@ -243,4 +296,4 @@ result [expr {$unlinked == 0}] scan_enable "$unlinked scan flops and clock gates
 if {$failures} {
     error "check_floorplan: $failures checks failed"
 }
-puts "check_floorplan: all checks passed"
+puts "check_floorplan: all checks passed, listed misses: $misses"

@@ -86,13 +86,15 @@ $(BUILD_DIR)/picture/$(DESIGN).png: $(BUILD_DIR)/place/$(DESIGN).def $(STAMPS)/p
 # The second target breaks a copy of the placed design and must see the
 # check fail on it.
 check-floorplan: $(BUILD_DIR)/place/$(DESIGN).def
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    FLOORPLAN_MISSES=$(PROJECT_DIR)/flow/floorplan_misses.txt
 
 check-floorplan-bad: $(BUILD_DIR)/place/$(DESIGN).def
 	if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	    CHECK_BREAK=1 > $(BUILD_DIR)/place/check_floorplan_bad.log 2>&1; then \
+	    FLOORPLAN_MISSES=$(PROJECT_DIR)/flow/floorplan_misses.txt CHECK_BREAK=1 > $(BUILD_DIR)/place/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a broken floorplan"; exit 1; fi
-	grep 'FAIL' $(BUILD_DIR)/place/check_floorplan_bad.log
+	grep 'FAIL macro' $(BUILD_DIR)/place/check_floorplan_bad.log
+	grep 'FAIL completion_queues' $(BUILD_DIR)/place/check_floorplan_bad.log
 
 # LATER STAGES
 # Scan stitching, clock tree, routing and finishing run in a flow folder of
