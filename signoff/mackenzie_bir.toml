@@ -48,11 +48,11 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
 
 # POWER
-# Release 1.1 recovers power on the released block: 121.1 mW in release 1.0
-# under the same workload.
+# Release 1.2 gates the sharer-table ways' clocks: 107.5 mW in release 1.1
+# and 121.1 mW in release 1.0 under the same workload.
 [[goal]]
 figure = "power_mw"
-max = 105
+max = 90
 
 [power]
 workload = "test=workload"
