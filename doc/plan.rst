@@ -434,9 +434,10 @@ Clocking and reset
 Every register, clock gate and macro runs on ``clk``; the tree starts at the
 south pin. Clock gates are inferred by synthesis from register enables, with
 ``ICGx1_ASAP7_75t_R`` cells whose test enable is ``scan_en``, up to 32
-registers behind one gate. The ownership table RAM and both ports of the
-payload RAM are clocked through a gate of the same kind in their wrappers,
-enabled by their chip or port enables (Power, below). ``tick`` and the
+registers behind one gate. Every RAM (the 16 sharer-table ways, the
+ownership table RAM and both ports of the payload RAM) is clocked through a
+gate of the same kind in its wrapper, enabled by its chip or port enable
+(Power, below). ``tick`` and the
 AHB-Lite inputs are synchronous to ``clk`` and are registered on entry.
 
 The tree is built from LVT buffers with clock wires estimated on M5, and
@@ -527,18 +528,18 @@ which is 2.83 mW for every clock pin at 1.05 GHz. Under the workload the
 sharer-table ways are enabled on 44.5% of the edges, the ownership table RAM
 on 17.5% and each payload port on 14.8% (design review, W1 to W12). A RAM
 whose clock runs only in the cycles that access it saves the rest of that
-share. The ownership table RAM and both payload ports are therefore clocked
-through a clock gate in their wrappers, enabled by the chip or port enable,
-which saves 7.2 mW. The sharer-table ways keep a free clock. The testbench's
-way model applies each error injection at its own clock edge, and the
-testbench waits only two cycles before the next, so an idle gated way loses
-injections and run ``errors`` fails (W1). The testbench is frozen with
-release 1.0, so gating the ways, which would save about 25 mW more, waits
-for a testbench whose model applies injections without a clock edge. Macro
-power under the workload falls by 12.7% (7.9% with the specification's RAM
-power), not the 30% asked for, and ``power_mw`` stays above its 105 mW goal.
-These macro figures are estimates, since the macros have a typical-only
-Liberty view.
+share. Every RAM is therefore clocked through a clock gate in its wrapper,
+enabled by the chip or port enable. In release 1.1 this saved 7.2 mW at the
+ownership table and payload RAMs, while the sharer-table ways kept a free
+clock, because the testbench's way model applied each error injection at
+the way's own clock edge and an idle gated way lost injections (W1). The
+model now applies an injection when the testbench requests it, with the
+same injections and results on free clocks (run ramgate_02). With the ways
+gated, the macros draw 24.1 mW under the workload, 57% below release 1.0's
+56.4 mW, and ``power_mw`` is 82.0 mW against the 90 mW goal of release 1.2.
+The tree has about 1,100 more buffers than in release 1.1 (8.6 mW), because
+its leaves are smaller in this placement (run ramgate_02). These macro
+figures are estimates, since the macros have a typical-only Liberty view.
 
 The other steps of release 1.1 cut the clock tree and the cells that repair
 adds:
@@ -607,13 +608,18 @@ and the per-bank throughput figures are unchanged.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 9e80079 (``rtl/``, ``BANKS`` = 4)
-for release 1.1. It adds the clock gates of the ownership table and payload
-RAM wrappers to the freeze of release 1.0 (commit ded04df), because the
-power report of release 1.0 put 56.4 mW of its 87.1 mW instance table in
-the macros' clock pins (run power_01; design review W1 to W12; section
-Power). The change touches only the two wrappers, and the outline stays as
-frozen. The freeze of release 1.0 changed the ingress and crossbar of the
+The RTL is frozen at the state of commit 7bc0e57 (``rtl/``, ``BANKS`` = 4)
+for release 1.2. It adds two changes to the freeze of release 1.1 (commit
+9e80079). The sharer-table way wrappers clock their macros through a clock
+gate, since the ways' clock pins drew 45 mW of release 1.1's macro power and
+the testbench's way model now applies error injections without a clock edge
+(run ramgate_02; design review W1 and X1 onwards). The completion path's
+per-port stages are split into a part for each side, proved cycle for cycle
+equal to release 1.1 (runs place_12 to place_14). The outline stays as
+frozen. Release 1.1's freeze added the clock gates of the ownership table
+and payload RAM wrappers to the freeze of release 1.0 (commit ded04df),
+because the power report of release 1.0 put 56.4 mW of its 87.1 mW instance
+table in the macros' clock pins (run power_01). The freeze of release 1.0 changed the ingress and crossbar of the
 first freeze (commit 7003c7d) for review finding R6, and with it the
 outline of that earlier freeze:
 

@@ -22,6 +22,7 @@ UNITS = [
     ("xbar", "crossbar", "#ff5a00", r"u_xbar_(west|east)\."),
     ("egress", "egress, completion path, payload", "#d62728", r"u_(egress|cpl_path|cpl_west|cpl_east|payload)\."),
     ("owner", "ownership table, AHB-Lite", "#9c5fc4", r"u_owner\."),
+    ("queue", "completion queues", "#f29ac4", r"g_port\[\d+\]\.u_cpl_queue\."),
     ("port", "ports", "#d8c46a", r"g_port\[\d+\]\."),
 ]
 OTHER = ("other", "clock tree, repair buffers, taps", "#c8c8c8")
@@ -45,7 +46,7 @@ MAX_FANOUT = 32
 # than LABEL_WIDTH gets its name spelt downwards, a letter a line.
 MARGIN = 1.0
 LEGEND_HEIGHT = 26.0
-LEGEND_COLUMNS = (2.0, 32.0, 72.0)
+LEGEND_COLUMNS = (2.0, 28.0, 76.0)
 SWATCH = 3.0
 LINE_PITCH = 4.0
 LETTER_PITCH = 3.4
@@ -323,7 +324,7 @@ def draw(path, die, components, unit, masters, size, run):
     # The banks, the units along the edges, then the central ones and grey.
     styles = {key: (label, colour) for key, label, colour, _ in UNITS}
     styles[OTHER[0]] = OTHER[1:]
-    columns = (["bank0", "bank1", "bank2", "bank3"], ["port", "xbar"], ["egress", "owner", OTHER[0]])
+    columns = (["bank0", "bank1", "bank2", "bank3"], ["port", "queue", "xbar"], ["egress", "owner", OTHER[0]])
     pitch = (LEGEND_HEIGHT - 4.0) / max(len(keys) for keys in columns)
     number = 10
     for offset, keys in zip(LEGEND_COLUMNS, columns):

@@ -65,3 +65,8 @@ signoff_05b,DRC draw of seed 2 on the signoff_05 GDS (pass),4,,,,,,,,,,signoff_0
 signoff_05r,release run (--release) on the signoff_05 build (SIGNOFF FAIL: goals only; 28 passed),4,91474,14726,39118,,26.2,0.0,3.5,,0,signoff_05.rst
 signoff_05c,DRC draw of seed 3 on the signoff_05 GDS (pass),4,,,,,,,,,,signoff_05.rst
 handoff_04,port timing of the views with inputs driven as the functional SDC (release 1.1; 2663 listed misses),4,91474,,39118,,,,,,,handoff_04_input_slew.rst
+place_12,finished layout (trial: completion queue and side registers in 6 um strips at the west and east edges; port-register skew 37.5 ps at the slow corner),4,94028,,39118,,6.5,0.0,6.1,,0,place_12_completion_sides.rst
+place_13,finished layout of the completion path split by side without regions (726 of 1456 queue cells in the other half); the layout of ramgate_02b,4,92150,,39118,,21.2,0.0,4.8,,0,place_12_completion_sides.rst
+place_14,clock tree of the split completion path with the edge strips (global route overflowed by 934 tracks; stopped),4,,,39118,,18.6,0.0,10.0,934 tracks over the adjusted capacity,,place_12_completion_sides.rst
+ramgate_02a,finished layout of release 1.1 with the way clock gates (2128 tree buffers),4,91273,,39118,,37.5,0.0,5.2,,0,ramgate_02_way_gates.rst
+ramgate_02b,finished layout of the release 1.2 RTL (way gates and split completion path; 82.0 mW),4,92150,,39118,,21.2,0.0,4.8,,0,ramgate_02_way_gates.rst
