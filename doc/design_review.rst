@@ -12,7 +12,12 @@ changed ingress (the crossbar that sees both entries of each queue) before
 its RTL was written. W1 to W12 come from a separate reading of the RAM clock
 gates of release 1.1 (a clock gate in each RAM wrapper, enabled by the
 macro's chip enable) before their RTL was written, with each case run on a
-copy of the RTL or on the clock-tree stage of release 1.0. Every finding below held for the
+copy of the RTL or on the clock-tree stage of release 1.0. X1 to X15 come
+from a separate reading of the intended changes of release 1.2 (the way
+model, the way clock gates and the completion path split by side), which
+ran alongside their RTL work: its cases on the ways were run on copies of
+the RTL with both way models, and those on the completion path were worked
+from the intended change and the release 1.1 RTL. Every finding below held for the
 plan or the interface note as first written; both now carry each fix, but
 where a row says open. The last column names the testbench run, protocol model or flow
 step that covers it.
@@ -361,10 +366,10 @@ step that covers it.
        request: run ``errors`` ends in ``BENCH FAIL`` (20 errors, bank 0 set
        230 with three ways left unpoisoned), and the bench, coverage, mutant
        and gate-level checks fail with it.
-     - The sharer-table ways keep a free clock. Only the ownership table RAM
-       and the payload RAM (both ports) are gated, which passes all twelve
-       runs. The macro power target is missed for this reason (plan,
-       Power).
+     - Release 1.1 kept the sharer-table ways on a free clock and gated
+       only the ownership table RAM and the payload RAM. In release 1.2 the
+       way model applies each injection when the testbench requests it, and
+       the ways are gated (run ramgate_02, X13).
      - run ``errors``; make function
    * - W2
      - high
@@ -452,3 +457,114 @@ step that covers it.
        hold the last word instead of X.
      - None needed.
      - runs ``reset`` and ``workload``; sign-off gate-level runs
+   * - X1
+     - high
+     - A register on the bank FIFO heads towards a side, with the pop still
+       returned in the same cycle, grants a head twice and loses the next
+       entry: the copy captures the head again at the edge that pops it.
+       Clearing the copy on a grant leaves one pop every second cycle.
+     - No register was added. A later stage must move entries into a small
+       buffer per side against credits and pop on that handover.
+     - open for a later release; runs ``stalls``, ``soak``, ``workload``
+   * - X2
+     - high
+     - A register on the central word towards a side, while the centre still
+       pops on ``credit_ok``, lets one credit be spent twice, and the port
+       queue's two-bit count then wraps, losing or repeating completions.
+     - No register was added: the central pop and ``take_central`` still
+       read the same credit flop in the same cycle.
+     - ``make rtl-equivalence``; runs ``stalls``, ``timeouts``
+   * - X3
+     - medium
+     - The credit loop is exactly four cycles for four credits, so any added
+       stage caps a port at 4/5 of a completion a cycle, and a central
+       handover that waits for each accept halves the central drain.
+     - No stage was added (X1, X2). The loop length is now given in the plan.
+     - ``make rtl-equivalence``; run ``workload`` (multicast rate 1.000)
+   * - X4
+     - medium
+     - Regions that hold port logic at the edges overflowed global routing
+       or cost the bank paths slack in earlier runs, and the paths that stay
+       central cross half the die in one cycle.
+     - Tried as runs place_12 to place_14 with edge strips: skew over its
+       bound and 2,554 cells, or 934 tracks of overflow. The release keeps
+       no regions, and the queues' half is a listed miss.
+     - ``make check-floorplan`` (listed miss); sign-off slack
+   * - X5
+     - low
+     - Per-side copies of ``tick`` and ``CPL_LIMIT`` need the same depth on
+       both sides, no enable and the owner's reset value, or the sides count
+       differently and a four-state start reads a limit of 0.
+     - No copies were made.
+     - run ``stalls``; the simulator's four-state run
+   * - X6
+     - medium
+     - The gate's clock pin is 80 to 85 ps ahead of the macro pin and its
+       setup time is 79 ps against the RAM's 50 ps, so the enable keeps 92 to
+       104 ps less than the chip enable. On release 1.1's placement that
+       would leave about 15 ps before repair. W4's -27.9 ps was measured with
+       the gate at the leaf's parent, not one level above.
+     - The enable stays combinational. On the routed layout the worst way
+       gate enable keeps +86.4 ps at the slow corner after repair.
+     - sign-off slack (gating checks); run ramgate_02
+   * - X7
+     - medium
+     - An exact enable one stage earlier needs the S5 compare's result a
+       cycle early, and a looser one keeps the ways clocked under load.
+     - Not needed (X6).
+     - run ramgate_02
+   * - X8
+     - low
+     - Idle ways now hold their last word instead of X. No consumer reads a
+       way output without a lookup in the same access, checked against the
+       bank's code.
+     - None needed.
+     - the twelve runs on the gated RTL; sign-off gate-level runs
+   * - X9
+     - low
+     - Hold at the way pins with the gate ahead of the pin's buffer: at
+       least 19.4 ps at the fast corner (15.2 ps in release 1.1), enable hold
+       at least 155 ps.
+     - None needed; the tree stage hangs all 19 gated RAM pins as W2 and W3.
+     - sign-off hold
+   * - X10
+     - low
+     - In shift ``scan_en`` opens the gate and holds the chip enable off, so
+       the ways are clocked and idle, and every gate's test enable follows
+       ``scan_en``.
+     - None needed.
+     - ``make scan-shift``, ``scan-shift-bad``; sign-off constrained
+   * - X11
+     - low
+     - With 19 gated RAM clocks the equivalence checker may find no answer,
+       which counts as a failure.
+     - The proofs were run on the gated netlists.
+     - ``make equivalence``, ``equivalence-route``, ``equivalence-bad``
+   * - X12
+     - low
+     - The mutant draw may renumber the survivors, as 106 became 107 in
+       release 1.1.
+     - The sign-off mutant check is rerun on the release RTL and the
+       survivors renamed where they moved.
+     - sign-off mutants; ``make mutant-proofs``
+   * - X13
+     - low
+     - The new way model meets its acceptance: the same 47 injections and
+       counts on free clocks, ``errors`` fails with the released model on
+       gated ways and passes with the new one, each request is applied once,
+       951 ps earlier than before. Its 1 ps wait assumes clocks without
+       delay, as in every bench and gate-level run of the project.
+     - None needed for these runs. A netlist simulated with delays would
+       need a longer wait.
+     - the twelve runs with both models (run ramgate_02)
+   * - X14
+     - low
+     - W1 and the plan's Power, Clocking and RTL freeze sections describe
+       release 1.1's free way clocks.
+     - Renewed with release 1.2.
+     - plan
+   * - X15
+     - low
+     - The reviewed way model was the working copy before its commit.
+     - The committed model is the reviewed one (commit 3baa86e).
+     - ``git show 3baa86e``

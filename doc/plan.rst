@@ -155,6 +155,12 @@ banks on the far side already had a loop of that length. A register on the
 bank heads would add a cycle to every bank completion, and each bank would
 have to show its next entry as well to pop one a cycle.
 
+The credit loop of a port is four cycles long (push, push register, queue
+output taken, credit returned, credit flop), which matches its four
+credits, so a port takes one completion a cycle. Any stage added to that
+loop would hold a port to four completions in five cycles unless the queue
+and its credits grew with it (design review X3).
+
 Throughput under spread traffic
 -------------------------------
 
