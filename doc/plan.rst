@@ -294,11 +294,10 @@ each bank reaches 1.000.
 Reported results
 ----------------
 
-The results below come from release 1.1, commit f5aa375 (RTL freeze
-9e80079, layout as in run route_08), built from a clean checkout by ``make
-signoff`` in run signoff_05. Its own checks gave the latency and the
-per-bank slack before the sign-off run, and the power is the sign-off
-run's.
+The results below come from release 1.2, commit @COMMIT@ (RTL freeze
+7bc0e57), built from a clean checkout by ``make signoff`` in run
+signoff_06. Its own checks gave the latency and the per-bank slack before
+the sign-off run, and the power is the sign-off run's.
 
 The lookup latency is counted by the testbench's latency run, in which ports
 00 and 15 each write a line of every bank whose sharers sit on far ports. The
@@ -344,50 +343,49 @@ bank's registers into the egress and the snoop queues.
      - Bank to egress, setup
      - Bank to egress, hold
    * - 0
-     - 43.5
-     - 52.2
-     - 104.6
-     - 40.7
+     - 49.6
+     - 43.0
+     - 166.2
+     - 34.7
    * - 1
-     - 42.1
-     - 46.7
-     - 125.5
-     - 31.4
+     - 54.4
+     - 44.9
+     - 106.4
+     - 28.8
    * - 2
-     - 47.5
-     - 40.8
-     - 95.7
-     - 32.8
+     - 54.0
+     - 42.2
+     - 80.1
+     - 37.3
    * - 3
-     - 60.9
-     - 49.1
-     - 88.0
-     - 14.1
+     - 38.3
+     - 48.9
+     - 88.4
+     - 13.8
 
 The worst path of each kind:
 
-- crossbar to bank, setup: ``g_port[3].u_ingress.second_entry[63]`` to
-  ``g_bank[1].u_bank.west_fifo_head_q[19]``, 42.1 ps;
-- crossbar to bank, hold: ``g_port[7].u_ingress.second_entry[60]`` to
-  ``g_bank[2].u_bank.west_fifo_tail_q[64]``, 40.8 ps;
-- bank to egress, setup: ``g_bank[2].u_bank.cand_addr_q[44]`` to
-  ``u_egress.multicast_tag[2]``, 95.7 ps;
-- bank to egress, hold: ``g_bank[3].u_bank.cand_addr_q[8]`` to
-  ``u_egress.multicast_addr[8]``, 14.1 ps.
+- crossbar to bank, setup: ``g_port[4].u_ingress.second_entry[63]`` to
+  ``g_bank[3].u_bank.west_fifo_head_q[62]``, 38.3 ps;
+- crossbar to bank, hold: ``g_port[15].u_ingress.first_entry[55]`` to
+  ``g_bank[2].u_bank.east_fifo_tail_q[59]``, 42.2 ps;
+- bank to egress, setup: ``g_bank[2].u_bank.cand_addr_q[45]`` to
+  ``u_egress.multicast_addr[18]``, 80.1 ps;
+- bank to egress, hold: ``g_bank[3].u_bank.cand_gen_q[0]`` to
+  ``u_egress.multicast_gen[0]``, 13.8 ps.
 
-Against release 1.0 (run signoff_04), the worst setup slack rose from
-28.8 ps (bank 0) to 42.1 ps (bank 1) into the banks and from 73.3 to
-88.0 ps into the egress. Hold slack into the egress fell at banks 1 to 3,
-most at bank 3 (26.8 to 14.1 ps), and stays above the 10 ps to which the
-tree stage repairs hold. The worst paths of release 1.1 were not traced
-further. The per-bank figures are the project's extraction, read in the
-same way as in signoff_04.
+Against release 1.1 (run signoff_05), the worst setup slack into the banks
+fell from 42.1 to 38.3 ps and into the egress from 88.0 to 80.1 ps. Hold
+into the egress at bank 3 stays the lowest (14.1 ps in release 1.1, 13.8 ps
+now), above the 10 ps to which the tree stage repairs hold; it was not
+traced further. The per-bank figures are the project's extraction, read in
+the same way as in signoff_05.
 
-Sign-off's power under the workload (``power_mw``) is 107.5 mW, above the
-goal of 105 mW, which is listed as pending (Power, above). ``make
-power-breakdown`` groups the run's instance table by role:
+Sign-off's power under the workload (``power_mw``) is @POWER@ mW, within
+the goal of 90 mW (Power, above). ``make power-breakdown`` groups the run's
+instance table by role:
 
-.. list-table:: Cells and power by role, run signoff_05, typical corner
+.. list-table:: Cells and power by role, run signoff_06, typical corner
    :header-rows: 1
 
    * - Role
@@ -395,34 +393,34 @@ power-breakdown`` groups the run's instance table by role:
      - Power (mW)
    * - SRAM macros
      - 18
-     - 49.31
+     - @P_SRAM@
    * - Registers
      - 20,410
-     - 11.65
+     - @P_REG@
    * - Clock-tree buffers
-     - 1,441
-     - 7.60
-   * - Clock gates (three of them in the RAM wrappers)
-     - 653
-     - 0.42
+     - 2,589
+     - @P_TREE@
+   * - Clock gates (19 of them in the RAM wrappers)
+     - 623
+     - @P_GATES@
    * - Hold buffers
-     - 2,081
-     - 0.05
+     - 2,271
+     - @P_HOLD@
    * - Placement repair buffers
-     - 8,754
-     - 1.08
+     - 8,581
+     - @P_REPAIR@
    * - Slew repair, scan-enable and port buffers
-     - 2,869
-     - 0.07
+     - 3,139
+     - @P_OTHERBUF@
    * - Other logic
-     - 55,266
-     - 3.33
+     - 54,537
+     - @P_OTHER@
    * - RAM power of the specification
      -
      - 34.00
 
-The table holds 73.52 mW, of which 2.44 mW is leakage. The routed layout
-has 91,474 standard cells, fill, decap and taps aside.
+The table holds @P_TABLE@ mW, of which @P_LEAK@ mW is leakage. The routed layout
+has 92,150 standard cells, fill, decap and taps aside.
 
 Bank hash
 ---------
@@ -579,9 +577,9 @@ clock arrival to the earliest, so that a link between leaves launches no
 earlier than it captures. Each chain keeps its ports, its port buffers and its
 length. No chain ends on a synchronizer stage (the design has none). In shift
 mode the SRAM chip enables are held off by ``scan_en`` in the SRAM wrappers.
-The clock gates of the ownership and payload RAM wrappers take ``scan_en``
-as their test enable, as every gate must for the scan check, so these RAMs
-are clocked in shift and kept idle by their enables.
+The clock gates of the RAM wrappers take ``scan_en`` as their test enable,
+as every gate must for the scan check, so the RAMs are clocked in shift and
+kept idle by their enables.
 Shift runs at 100 MHz.
 
 ``scan_en`` gets its buffer tree at placement and again after global route.

@@ -4,6 +4,7 @@ read_verilog -sv bank_view.v gold/bir_bank.v gold/bir_bank_compare.v gold/bir_ba
 hierarchy -top bank_view
 proc; flatten; opt_clean
 expose -evert t:fakeram_256x64
+expose -evert t:ICGx1_ASAP7_75t_R
 rename bank_view gold
 design -stash gold
 
@@ -13,6 +14,7 @@ read_verilog -sv bank_view.v gate/bir_bank.v gate/bir_bank_compare.v gate/bir_ba
 hierarchy -top bank_view
 proc; flatten; opt_clean
 expose -evert t:fakeram_256x64
+expose -evert t:ICGx1_ASAP7_75t_R
 rename bank_view gate
 design -stash gate
 
