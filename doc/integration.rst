@@ -9,15 +9,16 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The views and every layout figure below come from release 1.1, commit
-f5aa375 (RTL freeze 9e80079, layout as in run route_08), in run
-signoff_05: ``make signoff`` on a clean checkout, whose own checks build
-the views (``make handoff``) before the sign-off run. Release 1.1 keeps the
-outline, pins, grid and bumps of release 1.0. The design is not signed off.
-Two goals are still open, the table access rate under spread traffic
-(*Mackenzie-BIR plan*, section "Throughput under spread traffic") and the
-power under the workload (section "Power"), and the README gives the
-sign-off verdict.
+The views come from release 1.2, commit 844d8c2 (RTL freeze 7bc0e57), in
+run signoff_06: ``make signoff`` on a clean checkout, whose own checks build
+the views (``make handoff``) before the sign-off run. Release 1.2 keeps the
+outline, pins, grid and bumps of release 1.0 and gates the clock of every
+RAM. The power and drop figures below are release 1.2's (run signoff_06).
+The other layout figures were measured on release 1.1 (commit f5aa375, run
+signoff_05) and were not measured again, except where a table names run
+signoff_06. The design is not signed off. The table access rate under
+spread traffic is still open (*Mackenzie-BIR plan*, section "Throughput
+under spread traffic"), and the README gives the sign-off verdict.
 
 Pins
 ----
@@ -98,16 +99,15 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 107.5 mW with the macro power above, about 7.7 mA a bump at 0.7 V
+     - 82.0 mW with the macro power above, about 5.9 mA a bump at 0.7 V
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 1.13% on ``VDD`` (7.9 mV) and 1.04% on ``VSS`` (7.3 mV), against a
-       limit of 3%
+     - 0.95% on ``VDD`` (6.6 mV) and 0.98% on ``VSS`` (6.9 mV), against a limit of 3%
 
-The power and drop figures are those of run signoff_05, on the release 1.1
-layout. The power is above its goal of 105 mW, which is listed as pending
-(*Mackenzie-BIR plan*, section "Power"). The worst point of ``VDD`` is a
-leaf buffer of the clock tree at (116.1, 210.9) um, and that of ``VSS`` is
-a sharer-table way of bank 2 at (77.6, 22.9) um. The drop depends on where
+The power and drop figures are those of run signoff_06, on the release 1.2
+layout, within the power goal of 90 mW (*Mackenzie-BIR plan*, section
+"Power"). In release 1.1 (run signoff_05) the worst point of ``VDD`` was a
+leaf buffer of the clock tree at (116.1, 210.9) um, and that of ``VSS`` a
+sharer-table way of bank 2 at (77.6, 22.9) um. The drop depends on where
 the bump array falls on the block, so an array that is moved against the
 positions above invalidates the result. The grid is described in
 *Mackenzie-BIR plan*, section "Power grid".

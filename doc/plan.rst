@@ -294,7 +294,7 @@ each bank reaches 1.000.
 Reported results
 ----------------
 
-The results below come from release 1.2, commit @COMMIT@ (RTL freeze
+The results below come from release 1.2, commit 844d8c2 (RTL freeze
 7bc0e57), built from a clean checkout by ``make signoff`` in run
 signoff_06. Its own checks gave the latency and the per-bank slack before
 the sign-off run, and the power is the sign-off run's.
@@ -381,7 +381,7 @@ now), above the 10 ps to which the tree stage repairs hold; it was not
 traced further. The per-bank figures are the project's extraction, read in
 the same way as in signoff_05.
 
-Sign-off's power under the workload (``power_mw``) is @POWER@ mW, within
+Sign-off's power under the workload (``power_mw``) is 82.0 mW, within
 the goal of 90 mW (Power, above). ``make power-breakdown`` groups the run's
 instance table by role:
 
@@ -393,33 +393,33 @@ instance table by role:
      - Power (mW)
    * - SRAM macros
      - 18
-     - @P_SRAM@
+     - 24.07
    * - Registers
      - 20,410
-     - @P_REG@
+     - 11.63
    * - Clock-tree buffers
      - 2,589
-     - @P_TREE@
+     - 8.61
    * - Clock gates (19 of them in the RAM wrappers)
      - 623
-     - @P_GATES@
+     - 0.41
    * - Hold buffers
      - 2,271
-     - @P_HOLD@
+     - 0.07
    * - Placement repair buffers
      - 8,581
-     - @P_REPAIR@
+     - 1.02
    * - Slew repair, scan-enable and port buffers
      - 3,139
-     - @P_OTHERBUF@
+     - 0.10
    * - Other logic
      - 54,537
-     - @P_OTHER@
+     - 2.12
    * - RAM power of the specification
      -
      - 34.00
 
-The table holds @P_TABLE@ mW, of which @P_LEAK@ mW is leakage. The routed layout
+The table holds 48.01 mW, of which 2.43 mW is leakage. The routed layout
 has 92,150 standard cells, fill, decap and taps aside.
 
 Bank hash

@@ -70,3 +70,5 @@ place_13,finished layout of the completion path split by side without regions (7
 place_14,clock tree of the split completion path with the edge strips (global route overflowed by 934 tracks; stopped),4,,,39118,,18.6,0.0,10.0,934 tracks over the adjusted capacity,,place_12_completion_sides.rst
 ramgate_02a,finished layout of release 1.1 with the way clock gates (2128 tree buffers),4,91273,,39118,,37.5,0.0,5.2,,0,ramgate_02_way_gates.rst
 ramgate_02b,finished layout of the release 1.2 RTL (way gates and split completion path; 82.0 mW),4,92150,,39118,,21.2,0.0,4.8,,0,ramgate_02_way_gates.rst
+signoff_06,make signoff --record on a clean clone of 844d8c2 (SIGNOFF FAIL: mutants stopped on a full disk and passed when rerun alone; open goal: access rate; 82.0 mW),4,92150,14810,39118,,21.0,0.0,4.4,,0,signoff_06.rst
+ci_06,CI from a clean clone of 8c98bfb (38 steps; 1669 s of steps at 4 threads),4,92150,,39118,,21.2,0.0,4.8,within free tracks,0,ci_06.rst
