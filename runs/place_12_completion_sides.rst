@@ -1,5 +1,5 @@
 Runs place_12 to place_14: completion queues by side
-====================================================
+=====================================================
 
 In release 1.1 the completion path and its sixteen port queues formed one
 cluster that the placer put on one side, so half of the ports reached their

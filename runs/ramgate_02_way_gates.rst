@@ -1,5 +1,5 @@
 Run ramgate_02: clock gates in the sharer-table way wrappers
-===========================================================
+============================================================
 
 Release 1.1 left the 16 sharer-table ways on a free clock. The testbench's
 way model applied each error injection at the way's own next clock edge,
