@@ -54,6 +54,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The timing-driven placer repairs the netlist on its way; of those passes
+# only the ones made below 20% overflow are kept, since the first ones
+# buffer a placement that is still rough (run place_11; 591 fewer cells
+# after routing on release 1.2's netlist, run cells_02a). The port-register
+# spread that this placement left is closed after routing
+# (ECO_SKEW_TCL in the later stages' settings).
+export GPL_KEEP_OVERFLOW      = 0.2
 export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/place_scan_enable.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 

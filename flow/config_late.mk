@@ -32,6 +32,13 @@ export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/detail_route_hook.tcl
 export ECO_HOLD_TCL                 = $(PROJECT_DIR)/flow/eco_hold.tcl
 export ECO_HOLD_MARGIN              = 5
 export ECO_SDC                      = $(PROJECT_DIR)/constraints/func.sdc
+# Ahead of that repair, the clock leaves of port registers that lie far
+# from the mean arrival take a faster or slower threshold-voltage twin of
+# their cell until the port registers spread over ECO_SKEW_TARGET_PS at
+# most (flow/eco_port_skew.tcl); the bound that the plan sets is 30 ps.
+export ECO_SKEW_TCL                 = $(PROJECT_DIR)/flow/eco_port_skew.tcl
+export ECO_SKEW_TARGET_PS           = 25
+export ECO_SKEW_ROUNDS              = 3
 
 # FINISHING
 # The flow's own drop analysis is left out: the platform gives M8 and M9 no

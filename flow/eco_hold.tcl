@@ -36,6 +36,10 @@ define_process_corner -ext_model_index 0 X
 eco_read_parasitics $eco_dir/eco_before.spef
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
+source $::env(ECO_SKEW_TCL)
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/eco_before.spef
+}
 lassign [eco_hold_slack] held_before free_before setup_before
 
 # Cells before the repair, with their masters and places.

@@ -153,7 +153,8 @@ $(BUILD_DIR)/route/global.def: $(BUILD_DIR)/cts/$(DESIGN).def $(STAMPS)/global_r
 route: $(LATE_DIR)/6_final.gds
 
 $(eval $(call content_stamp,route,$(LATE_SCRIPTS) $(PROJECT_DIR)/flow/final_summary.tcl \
-	$(PROJECT_DIR)/flow/detail_route_hook.tcl $(PROJECT_DIR)/flow/eco_hold.tcl $(FUNC_SDC)))
+	$(PROJECT_DIR)/flow/detail_route_hook.tcl $(PROJECT_DIR)/flow/eco_hold.tcl $(FUNC_SDC) \
+	$(PROJECT_DIR)/flow/eco_port_skew.tcl $(PROJECT_DIR)/flow/port_registers.tcl))
 $(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def $(STAMPS)/route.sha
 	$(ORFS_LATE) do-5_2_route SAVE_AS=$(BUILD_DIR)/route/$(DESIGN) > $(BUILD_DIR)/route/detailed.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/route/detailed.log; exit 1; }

@@ -27,3 +27,23 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
+
+# PORT DRIVERS AND LOADS AFTER REPAIR
+# The placer's and this stage's repairs may leave a port on an inverter of
+# their own instead of its buffer. Each port's single buffer or inverter
+# is kept from here on, so that later repairs cannot take it out and leave
+# the port on logic: in one layout the global-route repair rebuilt the
+# inverter at p06_cpl_ready into the logic behind it (run cells_02c).
+set kept_after 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept_after
+    }
+}
+puts "Place repair: $kept_after more port buffers and inverters kept after repair"

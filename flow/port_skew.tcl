@@ -4,49 +4,10 @@ set block [ord::get_db_block]
 set limit $::env(SKEW_LIMIT_PS)
 
 # PORT REGISTERS
-# The first register behind an input is the endpoint of a path from that
-# input, and the last register before an output is the start of a path to
-# it. Scan ports, tick and reset are left out.
+source [file join [file dirname [info script]] port_registers.tcl]
 set inputs [get_ports -filter "direction == input" {p* ahb_*}]
 set outputs [get_ports -filter "direction == output" {p* ahb_*}]
-set clock_pins [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    dict set clock_pins [file dirname $name] $pin
-}
-
-proc instance_of {pin} {
-    file dirname [get_full_name $pin]
-}
-
-set registers [dict create]
-set other_cells {}
-foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    set instance [instance_of [get_property $end endpoint]]
-    if {[dict exists $clock_pins $instance]} {
-        dict set registers $instance input
-    } else {
-        lappend other_cells $instance
-    }
-}
-set input_count [dict size $registers]
-
-set reached {}
-set output_count 0
-foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
-                 -endpoint_path_count 64 -unique_paths_to_endpoint] {
-    lappend reached [get_full_name [get_property $end endpoint]]
-    set instance [instance_of [get_property $end startpoint]]
-    if {[dict exists $clock_pins $instance]} {
-        if {![dict exists $registers $instance] || [dict get $registers $instance] eq "input"} {
-            incr output_count
-        }
-        dict set registers $instance output
-    } else {
-        lappend other_cells $instance
-    }
-}
-set reached [lsort -unique $reached]
+lassign [port_registers $inputs $outputs clock_pins reached output_count] registers other_cells input_count
 
 # BROKEN COPY
 # With SKEW_BREAK set, the first port register by name is taken off the tree
@@ -80,7 +41,6 @@ set lines [list [format "Port registers of %s at the %s corner with %s" \
     [file tail $::env(CHECK_DEF)] $corner $parasitics]]
 lappend lines [format "Inputs %d, outputs %d (%d constant), flops behind inputs %d, before outputs %d" \
     [llength $inputs] [llength $outputs] [expr {[llength $outputs] - [llength $reached]}] $input_count $output_count]
-set other_cells [lsort -unique $other_cells]
 lappend lines "Other cells at the ends of port paths, not counted: [llength $other_cells] (such as [lindex $other_cells 0])"
 lappend lines "Late clock arrival, rising edge, derates included (ps):" ""
 lappend lines [format "%-6s %9s %8s %8s %8s %8s" edge registers min mean max skew]
