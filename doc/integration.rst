@@ -9,14 +9,14 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The views come from release 1.2, commit 844d8c2 (RTL freeze 7bc0e57), in
-run signoff_06: ``make signoff`` on a clean checkout, whose own checks build
+The views come from release 1.2, commit 36c2aff (RTL freeze 7bc0e57), in
+run signoff_07: ``make signoff`` on a clean checkout, whose own checks build
 the views (``make handoff``) before the sign-off run. Release 1.2 keeps the
 outline, pins, grid and bumps of release 1.0 and gates the clock of every
-RAM. The power and drop figures below are release 1.2's (run signoff_06).
+RAM. The power and drop figures below are release 1.2's (run signoff_07).
 The other layout figures were measured on release 1.1 (commit f5aa375, run
-signoff_05) and were not measured again, except where a table names run
-signoff_06. The design is not signed off. The table access rate under
+signoff_05) and were not measured again, except where a table names a
+release 1.2 run. The design is not signed off. The table access rate under
 spread traffic is still open (*Mackenzie-BIR plan*, section "Throughput
 under spread traffic"), and the README gives the sign-off verdict.
 
@@ -99,13 +99,14 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 82.0 mW with the macro power above, about 5.9 mA a bump at 0.7 V
+     - 81.7 mW with the macro power above, about 5.8 mA a bump at 0.7 V
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 0.95% on ``VDD`` (6.6 mV) and 0.98% on ``VSS`` (6.9 mV), against a limit of 3%
+     - 0.86% on ``VDD`` (6.0 mV) and 0.95% on ``VSS`` (6.7 mV), against a limit of 3%
 
-The power and drop figures are those of run signoff_06, on the release 1.2
+The power and drop figures are those of run signoff_07, on the release 1.2
 layout, within the power goal of 90 mW (*Mackenzie-BIR plan*, section
-"Power"). In release 1.1 (run signoff_05) the worst point of ``VDD`` was a
+"Power"). There the worst point of ``VDD`` is a cell at (115.6, 167.7) um
+and that of ``VSS`` a clock buffer at (66.2, 95.0) um. In release 1.1 (run signoff_05) the worst point of ``VDD`` was a
 leaf buffer of the clock tree at (116.1, 210.9) um, and that of ``VSS`` a
 sharer-table way of bank 2 at (77.6, 22.9) um. The drop depends on where
 the bump array falls on the block, so an array that is moved against the
@@ -429,6 +430,21 @@ The hold optimism follows the pin capacitance. No port below 9 fF is over
 the 1.3 ps tolerance, and every port above 15 fF is. The bounds hold for
 this driving cell. Buffers at the long port nets' pins would remove the
 input misses, which was not tried on release 1.1.
+
+The tables above are release 1.1's. For the release 1.2 views (run
+cells_03, built again in run signoff_07) the bounds to add are those of
+the project's port-timing misses list: input hold at the slow corner
+``p*_req_data[*]`` 15.5 ps, ``p*_ack_data[*]`` 12.5 ps, ``scan_in[*]``
+9.0 ps, ``p*_snp_ready`` 6.5 ps, ``p*_cpl_ready`` 6.0 ps, ``p*_req_valid``
+5.0 ps, ``ahb_hwdata[*]`` and ``ahb_haddr[*]`` 4.5 ps, ``p*_ack_valid``
+2.5 ps and ``tick`` 2.0 ps; at the fast corner 9.5, 7.0, 6.5, 4.5, 5.0,
+4.0, 4.0 and 2.0 ps for the same groups (``tick`` within the tolerance);
+early clock-to-output 4.5 ps slow and 4.0 ps fast. The slow model of
+release 1.2 is also 6.1 ps optimistic for the setup of ``p11_cpl_ready``
+and the fast one 7.2 ps (bounds 6.5 and 7.5 ps), again through a full
+adder's ``CON`` to ``SN`` arc; ``p07_cpl_ready`` and ``p15_cpl_ready`` keep
+listed setup bounds of 6.0 and 12.5 ps, though both are within the
+tolerance on these views.
 
 With an ideal edge at the inputs instead, the models' setup tables rise
 more slowly with the edge than flat timing does (up to 7.9 ps optimistic

@@ -294,9 +294,9 @@ each bank reaches 1.000.
 Reported results
 ----------------
 
-The results below come from release 1.2, commit 844d8c2 (RTL freeze
+The results below come from release 1.2, commit 36c2aff (RTL freeze
 7bc0e57), built from a clean checkout by ``make signoff`` in run
-signoff_06. Its own checks gave the latency and the per-bank slack before
+signoff_07. Its own checks gave the latency and the per-bank slack before
 the sign-off run, and the power is the sign-off run's.
 
 The lookup latency is counted by the testbench's latency run, in which ports
@@ -343,49 +343,41 @@ bank's registers into the egress and the snoop queues.
      - Bank to egress, setup
      - Bank to egress, hold
    * - 0
-     - 49.6
-     - 43.0
-     - 166.2
-     - 34.7
+     - 40.7
+     - 43.5
+     - 119.4
+     - 31.1
    * - 1
-     - 54.4
-     - 44.9
-     - 106.4
-     - 28.8
+     - 40.9
+     - 49.8
+     - 112.3
+     - 27.3
    * - 2
-     - 54.0
-     - 42.2
-     - 80.1
-     - 37.3
+     - 44.1
+     - 33.9
+     - 76.5
+     - 34.7
    * - 3
-     - 38.3
-     - 48.9
-     - 88.4
+     - 36.6
+     - 42.3
+     - 56.7
      - 13.8
 
-The worst path of each kind:
+The per-bank figures were read on the layout of run cells_03, which run
+signoff_07 built again byte for byte. Against release 1.1 (run signoff_05),
+the worst setup slack into the banks fell from 42.1 to 36.6 ps and into the
+egress from 88.0 to 56.7 ps. Hold into the egress at bank 3 stays the
+lowest (14.1 ps in release 1.1, 13.8 ps now), above the 10 ps to which the
+tree stage repairs hold; it was not traced further. The per-bank figures
+are the project's extraction, read in the same way as in signoff_05. The
+worst path of each kind was not listed for this layout (``make
+bank-slack`` prints them).
 
-- crossbar to bank, setup: ``g_port[4].u_ingress.second_entry[63]`` to
-  ``g_bank[3].u_bank.west_fifo_head_q[62]``, 38.3 ps;
-- crossbar to bank, hold: ``g_port[15].u_ingress.first_entry[55]`` to
-  ``g_bank[2].u_bank.east_fifo_tail_q[59]``, 42.2 ps;
-- bank to egress, setup: ``g_bank[2].u_bank.cand_addr_q[45]`` to
-  ``u_egress.multicast_addr[18]``, 80.1 ps;
-- bank to egress, hold: ``g_bank[3].u_bank.cand_gen_q[0]`` to
-  ``u_egress.multicast_gen[0]``, 13.8 ps.
-
-Against release 1.1 (run signoff_05), the worst setup slack into the banks
-fell from 42.1 to 38.3 ps and into the egress from 88.0 to 80.1 ps. Hold
-into the egress at bank 3 stays the lowest (14.1 ps in release 1.1, 13.8 ps
-now), above the 10 ps to which the tree stage repairs hold; it was not
-traced further. The per-bank figures are the project's extraction, read in
-the same way as in signoff_05.
-
-Sign-off's power under the workload (``power_mw``) is 82.0 mW, within
+Sign-off's power under the workload (``power_mw``) is 81.7 mW, within
 the goal of 90 mW (Power, above). ``make power-breakdown`` groups the run's
 instance table by role:
 
-.. list-table:: Cells and power by role, run signoff_06, typical corner
+.. list-table:: Cells and power by role, run signoff_07, typical corner
    :header-rows: 1
 
    * - Role
@@ -393,34 +385,34 @@ instance table by role:
      - Power (mW)
    * - SRAM macros
      - 18
-     - 24.07
+     - 24.00
    * - Registers
      - 20,410
-     - 11.63
+     - 11.61
    * - Clock-tree buffers
-     - 2,589
-     - 8.61
+     - 2,606
+     - 8.40
    * - Clock gates (19 of them in the RAM wrappers)
      - 623
      - 0.41
    * - Hold buffers
-     - 2,271
-     - 0.07
+     - 1,977
+     - 0.08
    * - Placement repair buffers
-     - 8,581
-     - 1.02
+     - 8,260
+     - 0.99
    * - Slew repair, scan-enable and port buffers
-     - 3,139
-     - 0.10
+     - 2,984
+     - 0.11
    * - Other logic
-     - 54,537
-     - 2.12
+     - 54,698
+     - 2.14
    * - RAM power of the specification
      -
      - 34.00
 
-The table holds 48.01 mW, of which 2.43 mW is leakage. The routed layout
-has 92,150 standard cells, fill, decap and taps aside.
+The table holds 47.74 mW, of which 2.45 mW is leakage. The routed layout
+has 91,558 standard cells, fill, decap and taps aside.
 
 Bank hash
 ---------
@@ -539,10 +531,11 @@ clock, because the testbench's way model applied each error injection at
 the way's own clock edge and an idle gated way lost injections (W1). The
 model now applies an injection when the testbench requests it, with the
 same injections and results on free clocks (run ramgate_02). With the ways
-gated, the macros draw 24.1 mW under the workload, 57% below release 1.0's
-56.4 mW, and ``power_mw`` is 82.0 mW against the 90 mW goal of release 1.2.
-The tree has about 1,100 more buffers than in release 1.1 (8.6 mW), because
-its leaves are smaller in this placement (run ramgate_02). These macro
+gated, the macros draw 24.0 mW under the workload, 57% below release 1.0's
+56.4 mW, and ``power_mw`` is 81.7 mW against the 90 mW goal of release 1.2
+(run signoff_07; 82.0 mW at the first 1.2 build, run signoff_06). The tree
+has about 1,150 more buffers than in release 1.1 (8.4 mW), because its
+leaves are smaller in these placements (runs ramgate_02 and cells_03). These macro
 figures are estimates, since the macros have a typical-only Liberty view.
 
 The other steps of release 1.1 cut the clock tree and the cells that repair

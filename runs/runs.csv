@@ -72,3 +72,11 @@ ramgate_02a,finished layout of release 1.1 with the way clock gates (2128 tree b
 ramgate_02b,finished layout of the release 1.2 RTL (way gates and split completion path; 82.0 mW),4,92150,,39118,,21.2,0.0,4.8,,0,ramgate_02_way_gates.rst
 signoff_06,make signoff --record on a clean clone of 844d8c2 (SIGNOFF FAIL: mutants stopped on a full disk and passed when rerun alone; open goal: access rate; 82.0 mW),4,92150,14810,39118,,21.0,0.0,4.4,,0,signoff_06.rst
 ci_06,CI from a clean clone of 8c98bfb (38 steps; 1669 s of steps at 4 threads),4,92150,,39118,,21.2,0.0,4.8,within free tracks,0,ci_06.rst
+cells_01,finished layout (trial: tree leaves aimed at 50 ps of clock slew; port-register skew 38.9 ps at the slow corner),4,91172,,39118,,15.3,0.0,4.5,,0,cells_01_tree_placement_skew.rst
+cells_02a,finished layout (trial: placer repairs kept below 20% overflow; port-register skew 30.1 ps at the slow corner),4,91559,,39118,,24.4,0.0,6.5,,0,cells_01_tree_placement_skew.rst
+cells_02b,finished layout (cells_02a with the port-skew step on the open database's extraction; 28.3 ps),4,91551,,39118,,24.4,0.0,6.5,,0,cells_01_tree_placement_skew.rst
+cells_02c,finished layout (the port-skew step on a written DEF's extraction; 24.5 ps; sign-off electrical failed at p06_cpl_ready),4,91551,,39118,,21.8,0.0,6.5,,0,cells_01_tree_placement_skew.rst
+cells_03,finished layout (cells_02c with every port's buffer or inverter kept; 24.3 ps),4,91558,,39118,,30.0,0.0,7.0,,0,cells_01_tree_placement_skew.rst
+signoff_07,make signoff --record on a clean clone of 36c2aff (SIGNOFF OPEN: only the access rate goal open; 27 passed; 81.7 mW),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_07.rst
+ci_07,CI from a clean clone of 36c2aff (38 steps; 1567 s of steps at 4 threads),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_07.rst
+signoff_07r,signoff run --release on the build of signoff_07 (SIGNOFF FAIL: the access rate goal; 28 passed; record 17 of 17),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_07.rst
