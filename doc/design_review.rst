@@ -17,7 +17,12 @@ from a separate reading of the intended changes of release 1.2 (the way
 model, the way clock gates and the completion path split by side), which
 ran alongside their RTL work: its cases on the ways were run on copies of
 the RTL with both way models, and those on the completion path were worked
-from the intended change and the release 1.1 RTL. Every finding below held for the
+from the intended change and the release 1.1 RTL. Y1 to Y3 come from a
+separate reading of the change of release 1.3 (logs that keep the first
+event and are cleared with their count) before its RTL patch was settled:
+its cases were worked through the register unit's AHB-Lite pipeline and run
+on copies of release 1.2's RTL, and the log flops were traced in release
+1.2's routed netlist. Every finding below held for the
 plan or the interface note as first written; both now carry each fix, but
 where a row says open. The last column names the testbench run, protocol model or flow
 step that covers it.
@@ -568,3 +573,38 @@ step that covers it.
      - The reviewed way model was the working copy before its commit.
      - The committed model is the reviewed one (commit 3baa86e).
      - ``git show 3baa86e``
+   * - Y1
+     - high
+     - A write of ``TIMEOUT_COUNT`` is followed at once by a read of
+       ``TIMEOUT_LOG``. The unit forwards a write only to a read of the same
+       register, so with the clear in the write's data phase the read takes
+       the log from before the clear and returns the old entry while the
+       log holds zero. ``ECC_COUNT`` and ``ECC_LOG`` behave alike.
+     - The log is cleared in the write's address phase (Y2), so the read
+       finds it cleared and no forward is added.
+     - ECO testbench, ``logs`` test: back-to-back write of the count and
+       read of the log, for both logs
+   * - Y2
+     - medium
+     - The counts add the events a cycle late, the logs take them at once.
+       With both cleared in the data phase, an event one cycle before the
+       data phase is in the new count but not in the new log, so a count of
+       up to four (one a bank) can stand beside an empty log.
+     - The log is cleared in the address phase, a cycle ahead of its count.
+       Register writes have no wait state, so the write always completes.
+       An event is then in the new log exactly when it is in the new count,
+       which the interface note states. The AHB-Lite inputs now reach the
+       39 log flops, a path that the ECO's timing covers.
+     - ECO testbench, ``logs`` test: the clearing write swept over a window
+       of cycles around one timeout and one corrected error, count and log
+       agreeing at every offset; ECO timing (run eco_01)
+   * - Y3
+     - medium
+     - A corrected error is logged and not yet cleared, then an
+       uncorrectable error arrives. It is counted but not logged, and no
+       register gives its way, which stays poisoned until reset.
+     - None in the design: the first-event rule is the specification's. The
+       interface note (Logs) states the case and that software should clear
+       the log once it has read a corrected error.
+     - ECO testbench, ``logs`` test: corrected then uncorrectable error,
+       the corrected one stays logged
