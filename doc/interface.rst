@@ -378,25 +378,25 @@ and writes to them are ignored. Register accesses have no wait state.
      - 0
    * - 0x010
      - ``TIMEOUT_COUNT``
-     - RO, a write clears
+     - RO, a write clears, with ``TIMEOUT_LOG``
      - [15:0] tracker timeouts, saturating
      - 0
    * - 0x014
      - ``TIMEOUT_LOG``
      - RO
-     - last timeout: [15:0] hosts that did not acknowledge, [21:16] tracker
-       number, [22] eviction tracker, [31] valid
+     - first timeout since the log was cleared: [15:0] hosts that did not
+       acknowledge, [21:16] tracker number, [22] eviction tracker, [31] valid
      - 0
    * - 0x018
      - ``ECC_COUNT``
-     - RO, a write clears
+     - RO, a write clears, with ``ECC_LOG``
      - [15:0] corrected errors, [31:16] uncorrectable errors, each saturating
      - 0
    * - 0x01C
      - ``ECC_LOG``
      - RO
-     - last error: [7:0] set, [9:8] way, [12:10] bank, [13] uncorrectable,
-       [31] valid
+     - first error since the log was cleared: [7:0] set, [9:8] way, [12:10]
+       bank, [13] uncorrectable, [31] valid
      - 0
    * - 0x020
      - ``STRAY_COUNT``
@@ -426,6 +426,33 @@ and writes to them are ignored. Register accesses have no wait state.
      - RW
      - [0] broadcast mode; a write commits the entry
      - 0
+
+Logs
+----
+
+``TIMEOUT_LOG`` and ``ECC_LOG`` each hold the first event since they were
+last cleared, with bit 31 set. While bit 31 is set, further events are still
+counted but leave the log as it is. Of several events in one cycle, the one
+of the highest-numbered bank is logged. We keep the first event because the
+later ones are often its consequences (a host that misses one
+acknowledgment tends to miss the next, and one bad way is read again by the
+requests that follow), and a log of the last event would overwrite the
+cause.
+
+A write to ``TIMEOUT_COUNT`` clears ``TIMEOUT_LOG`` as well as the count, and
+a write to ``ECC_COUNT`` clears ``ECC_LOG``. The written data does not
+matter, and a write to a log itself changes nothing. An event is in the log
+after a clearing write exactly when it is in the new count: an event that
+arrives with the write is counted and logged, and one that arrives before it
+is neither. A read of the log right after the clearing write reads zero
+unless such an event arrived. Reset clears both logs.
+
+Note that an uncorrectable error that arrives while ``ECC_LOG`` holds a
+corrected error is counted but not logged, so its way cannot be located from
+the registers. Software that finds a corrected error in the log should clear
+the log (write ``ECC_COUNT``) once it has read it, so that the next error is
+logged. A rise of the uncorrectable count with no uncorrectable error in the
+log means a poisoned way whose location is lost, which only a reset frees.
 
 Ownership table
 ---------------

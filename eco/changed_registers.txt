@@ -1,0 +1,2 @@
+u_owner.timeout_log[*
+u_owner.ecc_log[*
