@@ -8,6 +8,7 @@ CONFIG = signoff/mackenzie_bir.toml
 .PHONY: all function rtl-equivalence rtl-equivalence-bad mutants mutant-equivalence mutant-proofs mutant-proofs-bad candidate-proof candidate-proof-bad early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
 include $(PROJECT_DIR)/flow/checks.mk
 include $(PROJECT_DIR)/tests/latency.mk
