@@ -11,6 +11,7 @@ ECO_SRC      = $(ECO_DIR)/src
 ECO_FLOW     = $(ECO_DIR)/flow
 ECO_RTL      = $(patsubst $(PROJECT_DIR)/%,$(ECO_SRC)/%,$(RTL_FILES))
 ECO_PATCHES  = $(PROJECT_DIR)/eco/rtl.patch $(wildcard $(PROJECT_DIR)/eco/tb.patch)
+ECO_REPAIR_TCL = $(PROJECT_DIR)/tools/eco_repair.tcl
 ORFS_ECO = $(ORFS) RESULTS_DIR=$(ECO_FLOW) LOG_DIR=$(ECO_FLOW)/logs \
 	REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config_late.mk HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
@@ -19,7 +20,9 @@ ORFS_ECO = $(ORFS) RESULTS_DIR=$(ECO_FLOW) LOG_DIR=$(ECO_FLOW)/logs \
 
 # SOURCES
 # The RTL, the testbench and the model are copied whole, so that the
-# patches apply to exactly the released files.
+# patches apply to exactly the released files. The bench's run list is at
+# its limit of twelve runs, so the log test runs after the errors test, in
+# that test's entry.
 eco-src: $(ECO_SRC)/applied
 
 $(eval $(call content_stamp,eco_src,$(RTL_FILES) $(ECO_PATCHES) $(PROJECT_DIR)/design.json $(wildcard $(PROJECT_DIR)/tb/*.sv \
@@ -30,6 +33,7 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_src.sha
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -e 's|"rtl/|"build/eco/src/rtl/|; s|"tb/|"build/eco/src/tb/|; s|"model/|"build/eco/src/model/|' \
+	    -e 's|"+test=errors"|"+test=errors,logs"|' \
 	    $(PROJECT_DIR)/design.json > $(ECO_DIR)/design.json
 	touch $@
 
@@ -65,7 +69,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth/$(DESIGN).v $(LATE_DIR)/6_final.gds $(STA
 # LAYOUT
 eco: $(ECO_FLOW)/6_final.gds
 
-$(eval $(call content_stamp,eco_layout,$(PROJECT_DIR)/flow/eco_function.tcl $(LATE_SCRIPTS) \
+$(eval $(call content_stamp,eco_layout,$(PROJECT_DIR)/flow/eco_function.tcl $(ECO_REPAIR_TCL) $(LATE_SCRIPTS) \
 	$(PROJECT_DIR)/flow/final_summary.tcl $(FUNC_SDC)))
 $(ECO_FLOW)/6_final.gds: $(ECO_DIR)/patch.tcl $(STAMPS)/eco_layout.sha
 	rm -rf $(ECO_FLOW)
@@ -74,7 +78,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_DIR)/patch.tcl $(STAMPS)/eco_layout.sha
 	cp $(LATE_DIR)/6_final.sdc $(ECO_FLOW)/eco_start.sdc
 	start=$$(date +%s); \
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_eco \
-	    ECO_PATCH=$< ECO_SDC=$(FUNC_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_REPAIR_ROUNDS=3 ECO_SETUP_LOSS=2 > $(ECO_DIR)/eco.log 2>&1 \
+	    ECO_PATCH=$< ECO_SDC=$(FUNC_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_REPAIR_ROUNDS=3 ECO_SETUP_LOSS=2 ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
 	echo "eco_stage_s $$(( $$(date +%s) - start ))" >> $(ECO_FLOW)/eco.summary
 	$(ORFS_ECO) do-finish > $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
