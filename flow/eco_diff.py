@@ -571,13 +571,18 @@ def main():
         if net not in clock_nets:
             by_value[value].append(net)
 
+    # An input port's own net feeds only its port buffer, so the new cells
+    # read the buffered net instead.
+    inputs = set(routed.netlist.inputs)
+
     def candidates(value, near):
         def cost(net):
             driver = routed.driver.get(net)
             spot = location.get(driver[0]) if driver else None
             distance = abs(spot[0] - near[0]) + abs(spot[1] - near[1]) if spot and near else 0
             return (distance, net)
-        return sorted(by_value.get(value, []), key=cost)[:CANDIDATES]
+        nets = [net for net in by_value.get(value, []) if net not in inputs]
+        return sorted(nets, key=cost)[:CANDIDATES]
 
     # REBUILD
     new_cells = []            # (name, master, {pin: net}, anchor)

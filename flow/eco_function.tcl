@@ -251,9 +251,9 @@ set hold_changed_patch_ps $hold_changed_ps
 puts "ECO changed ends after the patch: setup $setup_changed_ps ps, hold $hold_changed_ps ps"
 # The clearing write's address phase reaches the logs from the AHB-Lite
 # pins through the release's own address decode, whose cells stay as
-# they are, so the new cells carry the whole repair. They are few, and
-# their area counts for little against the period.
-set_opt_config -area_per_period 30
+# they are, so the new cells carry the whole repair. ECO_REPAIR_TCL sets
+# the repair's trade of area against slack for them.
+source $::env(ECO_REPAIR_TCL)
 # New loads on the release's nets slow its own paths too (the read data
 # shares the address decode with the clear), so the repair aims at the
 # start's setup slack wherever that is above the margin, and a round
