@@ -112,10 +112,32 @@ OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift
 	power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad \
 	latency-rtl latency-gates latency-gates-bad
 
-signoff: $(BUILD_DIR)/flow/6_final.gds
+#
+# The ECO of release 1.3 is built on the frozen layout and signed off with
+# its own configuration, after its own checks. SIGNOFF_SIDE_BY_SIDE=1 runs
+# the two sign-off runs at once, each with SIGNOFF_THREADS jobs. Both
+# record into runs/signoff.csv, so with --record they run one after the
+# other.
+ECO_CONFIG = signoff/mackenzie_bir_eco.toml
+SIGNOFF_SIDE_BY_SIDE ?= 0
+ifneq ($(findstring --record,$(SIGNOFF_ARGS)),)
+override SIGNOFF_SIDE_BY_SIDE = 0
+endif
+
+signoff: $(BUILD_DIR)/flow/6_final.gds $(ECO_FLOW)/6_final.gds
 	status=0; \
 	$(MAKE) -k SCAN_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) $(OWN_CHECKS) || status=1; \
-	signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    signoff run $(ECO_CONFIG) --out $(BUILD_DIR)/signoff/eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	        > $(BUILD_DIR)/signoff/eco.log 2>&1 & eco_run=$$!; \
+	    signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	    wait $$eco_run || status=1; cat $(BUILD_DIR)/signoff/eco.log; \
+	else \
+	    signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	    signoff run $(ECO_CONFIG) --out $(BUILD_DIR)/signoff/eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	fi; \
 	$(MAKE) power-breakdown POWER_TABLE=$(BUILD_DIR)/signoff/full/power/instances.tsv || status=1; \
 	exit $$status
 

@@ -444,8 +444,14 @@ a write to ``ECC_COUNT`` clears ``ECC_LOG``. The written data does not
 matter, and a write to a log itself changes nothing. An event is in the log
 after a clearing write exactly when it is in the new count: an event that
 arrives with the write is counted and logged, and one that arrives before it
-is neither. A read of the log right after the clearing write reads zero
-unless such an event arrived. Reset clears both logs.
+is neither. A read of the log right after the clearing write reads zero,
+or the event that arrived with the write. Reset clears both logs.
+
+Events reach the registers in an order that the ports do not fix in every
+case. Errors found in several ways by one lookup are counted one way a
+cycle, lowest way first, so the log holds the lowest of those ways.
+Timeouts of two banks on the same tick can be counted in different cycles,
+in either order, so either can be the one logged.
 
 Note that an uncorrectable error that arrives while ``ECC_LOG`` holds a
 corrected error is counted but not logged, so its way cannot be located from
