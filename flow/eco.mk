@@ -69,7 +69,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth/$(DESIGN).v $(LATE_DIR)/6_final.gds $(STA
 # LAYOUT
 eco: $(ECO_FLOW)/6_final.gds
 
-$(eval $(call content_stamp,eco_layout,$(PROJECT_DIR)/flow/eco_function.tcl $(ECO_REPAIR_TCL) $(LATE_SCRIPTS) \
+$(eval $(call content_stamp,eco_layout,$(PROJECT_DIR)/flow/eco_function.tcl $(PROJECT_DIR)/flow/eco_nets.py $(ECO_REPAIR_TCL) $(LATE_SCRIPTS) \
 	$(PROJECT_DIR)/flow/final_summary.tcl $(FUNC_SDC)))
 $(ECO_FLOW)/6_final.gds: $(ECO_DIR)/patch.tcl $(STAMPS)/eco_layout.sha
 	rm -rf $(ECO_FLOW)
@@ -83,6 +83,8 @@ $(ECO_FLOW)/6_final.gds: $(ECO_DIR)/patch.tcl $(STAMPS)/eco_layout.sha
 	echo "eco_stage_s $$(( $$(date +%s) - start ))" >> $(ECO_FLOW)/eco.summary
 	$(ORFS_ECO) do-finish > $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
 	$(ORFS_ECO) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	python3 $(PROJECT_DIR)/flow/eco_nets.py $(LATE_DIR)/6_final.def $(ECO_FLOW)/6_final.def \
+	    $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_nets_changed.txt
 	cat $(ECO_FLOW)/eco.summary $(ECO_FLOW)/6_final.summary
 
 # CHECKS ON THE ECO DATABASE
@@ -114,3 +116,11 @@ eco-equivalence: $(ECO_FLOW)/6_final.gds
 
 eco-handoff: $(ECO_FLOW)/6_final.gds
 	$(MAKE) $(ECO_CHECK_VARS) handoff
+
+# LAYOUT PICTURE
+# The README's picture of the ECO's layout, with the cells that the ECO
+# added ringed. PICTURE_RUN names the run that made the layout.
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/6_final.gds $(PROJECT_DIR)/flow/unit_picture.py
+	@test -n "$(PICTURE_RUN)" || { echo "eco-picture: set PICTURE_RUN to the run of the ECO layout"; exit 1; }
+	$(UNIT_PICTURE) --start $(LATE_DIR)/6_final.def $(ECO_FLOW)/6_final.def $(PROJECT_DIR)/doc/layout.png

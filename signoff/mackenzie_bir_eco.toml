@@ -56,6 +56,24 @@ start = "build/flow/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.3 is a functional ECO on release 1.2's routed database: only the changed logic of the logs may differ"
 
+# ECO BOUNDS
+# About 1% of the nets may be routed again.
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # POWER
 # Release 1.2 gates the sharer-table ways' clocks: 107.5 mW in release 1.1
 # and 121.1 mW in release 1.0 under the same workload.
