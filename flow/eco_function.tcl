@@ -35,8 +35,30 @@ proc eco_time {spef} {
     set_case_analysis 0 [get_ports scan_en]
     return [list $setup $hold $hold_free]
 }
+# The slack at the changed ends is taken on the start too, for the record.
+source $::env(ECO_PATCH)
+proc eco_changed_pins {} {
+    set pins {}
+    foreach entry $::eco_reconnect {
+        lappend pins [get_pins "[lindex $entry 0]/[lindex $entry 1]"]
+    }
+    return $pins
+}
+proc eco_changed_slack {} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [eco_changed_pins] {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    return [list $setup $hold]
+}
 lassign [eco_time $eco_dir/eco_start.spef] setup_start_ps hold_start_ps hold_free_start_ps
+lassign [eco_changed_slack] setup_changed_start_ps hold_changed_start_ps
 puts "ECO timing of the start: setup $setup_start_ps ps, hold $hold_start_ps ps, with scan free $hold_free_start_ps ps"
+puts "ECO changed ends on the start: setup $setup_changed_start_ps ps, hold $hold_changed_start_ps ps"
+report_checks -path_delay max -corner slow -to [eco_changed_pins] -group_path_count 5 -format full_clock_expanded \
+    > $eco_dir/eco_setup_start.rpt
 
 # START
 # Cells and places before the change, for the move check at the end.
@@ -53,7 +75,6 @@ remove_fillers
 global_route -start_incremental
 
 # PATCH
-source $::env(ECO_PATCH)
 
 set touched [dict create]
 proc eco_touch {net} {
@@ -209,22 +230,6 @@ eco_route
 # TIMING AFTER THE PATCH
 lassign [eco_time $eco_dir/eco_patch.spef] setup_patch_ps hold_patch_ps hold_free_patch_ps
 puts "ECO timing after the patch: setup $setup_patch_ps ps, hold $hold_patch_ps ps, with scan free $hold_free_patch_ps ps"
-proc eco_changed_pins {} {
-    set pins {}
-    foreach entry $::eco_reconnect {
-        lappend pins [get_pins "[lindex $entry 0]/[lindex $entry 1]"]
-    }
-    return $pins
-}
-proc eco_changed_slack {} {
-    set setup 1e9
-    set hold 1e9
-    foreach pin [eco_changed_pins] {
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-    }
-    return [list $setup $hold]
-}
 report_checks -path_delay max -corner slow -to [eco_changed_pins] -group_path_count 5 -format full_clock_expanded \
     > $eco_dir/eco_setup_patch.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $eco_dir/eco_worst_patch.rpt
@@ -334,9 +339,10 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-eco_report eco.summary [format "eco_cells_added %d\neco_cells_removed %d\neco_cells_moved %d\neco_cells_resized %d\neco_nets_removed %d\neco_nets_routed %d\neco_repair_rounds %d\nsetup_start_ps %.1f\nhold_start_ps %.1f\nhold_scan_free_start_ps %.1f\nsetup_patch_ps %.1f\nhold_patch_ps %.1f\nsetup_changed_patch_ps %.1f\nhold_changed_patch_ps %.1f\nsetup_changed_ps %.1f\nhold_changed_ps %.1f\nsetup_ps %.1f\nhold_ps %.1f\nhold_scan_free_ps %.1f" \
+eco_report eco.summary [format "eco_cells_added %d\neco_cells_removed %d\neco_cells_moved %d\neco_cells_resized %d\neco_nets_removed %d\neco_nets_routed %d\neco_repair_rounds %d\nsetup_start_ps %.1f\nhold_start_ps %.1f\nhold_scan_free_start_ps %.1f\nsetup_patch_ps %.1f\nhold_patch_ps %.1f\nsetup_changed_start_ps %.1f\nhold_changed_start_ps %.1f\nsetup_changed_patch_ps %.1f\nhold_changed_patch_ps %.1f\nsetup_changed_ps %.1f\nhold_changed_ps %.1f\nsetup_ps %.1f\nhold_ps %.1f\nhold_scan_free_ps %.1f" \
     [llength $added] [llength $removed] $moved $resized $nets_removed [dict size $touched] $repairs \
-    $setup_start_ps $hold_start_ps $hold_free_start_ps $setup_patch_ps $hold_patch_ps $setup_changed_patch_ps $hold_changed_patch_ps \
+    $setup_start_ps $hold_start_ps $hold_free_start_ps $setup_patch_ps $hold_patch_ps \
+    $setup_changed_start_ps $hold_changed_start_ps $setup_changed_patch_ps $hold_changed_patch_ps \
     $setup_changed_ps $hold_changed_ps $setup_ps $hold_ps $hold_free_ps]
 set out [open $eco_dir/eco_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]
