@@ -14,11 +14,14 @@ run signoff_07: ``make signoff`` on a clean checkout, whose own checks build
 the views (``make handoff``) before the sign-off run. Release 1.2 keeps the
 outline, pins, grid and bumps of release 1.0 and gates the clock of every
 RAM. The power and drop figures below are release 1.2's (run signoff_07).
-The other layout figures were measured on release 1.1 (commit f5aa375, run
-signoff_05) and were not measured again, except where a table names a
-release 1.2 run. The design is not signed off. The table access rate under
-spread traffic is still open (*Mackenzie-BIR plan*, section "Throughput
-under spread traffic"), and the README gives the sign-off verdict.
+The clock and port timing figures of section "Clock" were measured on
+release 1.3's layout, the functional ECO on release 1.2's routed database
+(run eco_01). The other layout figures were measured on release 1.1 (commit
+f5aa375, run signoff_05) and were not measured again, except where a table
+names a release 1.2 run. The design is not signed off. The table access
+rate under spread traffic is still open (*Mackenzie-BIR plan*, section
+"Throughput under spread traffic"), and the README gives the sign-off
+verdict.
 
 Pins
 ----
@@ -117,8 +120,9 @@ Clock
 -----
 
 Every register, clock gate and RAM runs on ``clk``, and the tree starts at
-the south pin. The figures below were measured on the release 1.1 layout
-(run signoff_05, ``make port-skew`` and the Liberty models).
+the south pin. The figures below were measured on release 1.3's layout, the
+functional ECO on release 1.2's routed database (run eco_01, ``make
+port-skew``, ``make handoff`` and the Liberty models made from it).
 
 .. list-table::
    :header-rows: 1
@@ -128,18 +132,18 @@ the south pin. The figures below were measured on the release 1.1 layout
      - Fast corner
    * - Clock arrival at the port registers, min, mean and max (derates
        included)
-     - 334.8, 348.4, 361.9 ps
-     - 195.4, 204.2, 213.1 ps
+     - 346.5, 358.9, 370.8 ps
+     - 196.7, 207.6, 218.8 ps
    * - Port-register skew (target 30 ps)
-     - 27.1 ps
-     - 17.8 ps
+     - 24.3 ps
+     - 22.1 ps
    * - Liberty clock tree path at 0 ps clock slew, rising, min and max
        (no derates)
-     - 278.9, 342.4 ps
-     - 168.6, 207.9 ps
+     - 280.8, 328.8 ps
+     - 166.8, 203.3 ps
    * - ``clk`` pin capacitance
-     - 10.2 fF
-     - 10.4 fF
+     - 12.6 fF
+     - 12.8 fF
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the edge at ``clk``. The functional budgets are fixed by the
@@ -157,22 +161,22 @@ specification's limits. To place them against the edge at the block's
      - Block needs, fast
    * - Host inputs (``pNN_*``)
      - 0 to 500 ps
-     - 348.4 to 848.4 ps
-     - 292.7 to 859.0 ps
-     - 204.2 to 704.2 ps
-     - 175.9 to 910.1 ps
+     - 358.9 to 858.9 ps
+     - 304.2 to 899.9 ps
+     - 207.6 to 707.6 ps
+     - 176.8 to 905.4 ps
    * - AHB-Lite inputs, ``tick``, ``rst_n``
      - 0 to 350 ps
-     - 348.4 to 698.4 ps
-     - 261.9 to 729.3 ps
-     - 204.2 to 554.2 ps
-     - 165.7 to 832.6 ps
+     - 358.9 to 708.9 ps
+     - 283.2 to 746.0 ps
+     - 207.6 to 557.6 ps
+     - 173.9 to 835.4 ps
    * - ``scan_in``
      - 0 to 350 ps
-     - 348.4 to 698.4 ps
-     - 236.3 to 873.7 ps
-     - 204.2 to 554.2 ps
-     - 161.8 to 923.5 ps
+     - 358.9 to 708.9 ps
+     - 289.5 to 952.1 ps
+     - 207.6 to 557.6 ps
+     - 172.2 to 959.1 ps
 
 .. list-table:: Outputs in functional mode, times after the edge at ``clk``
    :header-rows: 1
@@ -185,38 +189,46 @@ specification's limits. To place them against the edge at the block's
      - Budget needs, fast
    * - Host outputs (``pNN_*``)
      - 480 ps
-     - 377.6 to 678.6 ps
-     - 356.4 to 790.4 ps
-     - 220.1 to 401.2 ps
-     - 212.2 to 646.2 ps
+     - 433.0 to 710.3 ps
+     - 366.9 to 800.9 ps
+     - 238.7 to 426.9 ps
+     - 215.6 to 649.6 ps
    * - AHB-Lite outputs
      - 350 ps
-     - 430.3 to 666.6 ps
-     - 356.4 to 920.4 ps
-     - 245.5 to 350.9 ps
-     - 212.2 to 776.2 ps
+     - 477.9 to 782.4 ps
+     - 366.9 to 930.9 ps
+     - 269.7 to 402.6 ps
+     - 215.6 to 779.6 ps
    * - ``scan_out``
      - 350 ps
-     - 533.1 to 725.9 ps
-     - 356.4 to 920.4 ps
-     - 303.7 to 428.3 ps
-     - 212.2 to 776.2 ps
+     - 489.9 to 755.9 ps
+     - 366.9 to 930.9 ps
+     - 261.3 to 420.6 ps
+     - 215.6 to 779.6 ps
 
 "Block needs" is the earliest change that holds every input register
 (worst hold plus the 8 ps hold uncertainty) and the latest arrival that
 meets setup (952 ps less the 30 ps setup uncertainty and the worst setup
-time), with no driving cell on the inputs. "Block gives" is the range of
-the early and late clock-to-output into 5 fF. Both come from flat timing of
-the routed block. The mean arrival is the late one of ``make port-skew``.
-The SDC's reference register, which lies nearest the mean, can differ from
-it by a few picoseconds, and sign-off times hold against that register's
-early arrival, which lies about 31 ps before the late mean at the fast
-corner, so the hold margins read from this table are larger than sign-off's
-(3.5 ps at worst, at ``p05_ack_valid``, run signoff_05). The tightest points
-are the host outputs' early clock-to-output at the fast corner (7.9 ps
-inside the budget, at ``p07_cpl_data[12]``) and the host inputs' setup at
-the slow corner (10.6 ps, at ``p01_cpl_ready``). In shift mode every port
-has 3 ns from the mean arrival, at a 10 ns period.
+time). "Block gives" is the range of the early and late clock-to-output
+into 5 fF. Both come from flat timing of the routed block in the
+port-timing check of ``make handoff``, which drives every input, ``clk``
+among them, with the functional SDC's driving cell
+(``BUFx4_ASAP7_75t_R``). The mean arrival is the late one of ``make
+port-skew``, which drives ``clk`` in the same way, so the times in these
+tables hold for a ``clk`` driven by that cell. Release 1.1's figures were
+taken with no driving cell on the inputs and cannot be compared with
+these. The SDC's reference register, which lies nearest the mean, can
+differ from it by several picoseconds (its late arrival is 8 ps before the
+mean at the slow corner and 6 ps at the fast corner). Sign-off
+times hold against that register's early arrival, which lies about 31 ps
+before the late mean at the fast corner, so the hold margins read from
+this table are larger than sign-off's. Sign-off's figure for release 1.3
+is in the record of run eco_01. The tightest points are the host outputs'
+early clock-to-output at the fast corner (23.1 ps inside the budget, at
+``p02_snp_data[28]``), the host inputs' hold at the fast corner (30.8 ps,
+at ``p08_req_data[35]``) and the AHB-Lite inputs' setup at the slow corner
+(37.1 ps, at ``ahb_haddr[4]``). In shift mode every port has 3 ns from the
+mean arrival, at a 10 ns period.
 
 The Liberty models are timed with a propagated clock. Under an ideal clock
 the timer takes the block's own tree off every arc. Their clock-to-output
