@@ -116,13 +116,10 @@ OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift
 # The ECO of release 1.3 is built on the frozen layout and signed off with
 # its own configuration, after its own checks. SIGNOFF_SIDE_BY_SIDE=1 runs
 # the two sign-off runs at once, each with SIGNOFF_THREADS jobs. Both
-# record into runs/signoff.csv, so with --record they run one after the
-# other.
+# record into runs/signoff.csv under their own names; after a run with
+# --record side by side, check that the file holds both names' rows.
 ECO_CONFIG = signoff/mackenzie_bir_eco.toml
 SIGNOFF_SIDE_BY_SIDE ?= 0
-ifneq ($(findstring --record,$(SIGNOFF_ARGS)),)
-override SIGNOFF_SIDE_BY_SIDE = 0
-endif
 
 signoff: $(BUILD_DIR)/flow/6_final.gds $(ECO_FLOW)/6_final.gds
 	status=0; \
