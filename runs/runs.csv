@@ -80,3 +80,7 @@ cells_03,finished layout (cells_02c with every port's buffer or inverter kept; 2
 signoff_07,make signoff --record on a clean clone of 36c2aff (SIGNOFF OPEN: only the access rate goal open; 27 passed; 81.7 mW),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_07.rst
 ci_07,CI from a clean clone of 36c2aff (38 steps; 1567 s of steps at 4 threads),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_07.rst
 signoff_07r,signoff run --release on the build of signoff_07 (SIGNOFF FAIL: the access rate goal; 28 passed; record 17 of 17),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_07.rst
+eco_01,functional ECO of release 1.3 on release 1.2's routed database (80 cells from the patched netlist and 29 repair buffers added; none removed or moved),4,91667,,39118,,30.0,0.0,7.0,,0,eco_01.rst
+signoff_08,make signoff --record side by side on a clean clone of e007217 (release 1.2: SIGNOFF OPEN; 27 passed; same figures; the ECO run stopped by the out-of-memory killer),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_08.rst
+signoff_08e,ECO configuration's sign-off run repeated alone on the build of signoff_08 (SIGNOFF OPEN: only the access rate goal open; 28 passed; 109 added; 270 nets rerouted),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_08.rst
+ci_08,CI from a clean clone of e007217 (38 steps; 1592 s at 4 threads; ECO left to make signoff),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_08.rst
