@@ -8,8 +8,13 @@ extra=()
 if [ "$mode" = random-start ]; then
   extra=(--two-state=random:"$seed" --two-state-module mackenzie_bir)
 fi
-log=build/bench/poppy_$mode.log
-mkdir -p build/bench
+# BENCH_ROOT names another folder that holds rtl/, tb/ and model/ (a
+# patched or mutated copy), and BENCH_LOG another log; both default to the
+# project's own.
+root=$(pwd)
+log=${BENCH_LOG:-$root/build/bench/poppy_$mode.log}
+mkdir -p "$(dirname "$log")"
+cd "${BENCH_ROOT:-$root}" || exit 1
 # The RAM wrappers hold the kit's clock gate, whose model is read from the
 # kit where it lies.
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
