@@ -107,6 +107,7 @@ eco-checks: $(ECO_FLOW)/6_final.gds
 	status=0; \
 	$(MAKE) -k $(ECO_CHECK_VARS) $(ECO_CHECKS) || status=1; \
 	$(MAKE) eco-equivalence -o $(ECO_FLOW)/6_final.gds || status=1; \
+	$(MAKE) eco-log-mutants eco-log-mutants-bad || status=1; \
 	exit $$status
 
 eco-equivalence: $(ECO_FLOW)/6_final.gds
@@ -124,3 +125,17 @@ eco-handoff: $(ECO_FLOW)/6_final.gds
 eco-picture: $(ECO_FLOW)/6_final.gds $(PROJECT_DIR)/flow/unit_picture.py
 	@test -n "$(PICTURE_RUN)" || { echo "eco-picture: set PICTURE_RUN to the run of the ECO layout"; exit 1; }
 	$(UNIT_PICTURE) --start $(LATE_DIR)/6_final.def $(ECO_FLOW)/6_final.def $(PROJECT_DIR)/doc/layout.png
+
+# LOG MUTANTS
+# Hand-written mutants of the log logic, each run through the patched
+# testbench's errors and logs tests; the bad twin runs a mutant that
+# changes only a comment, which must survive and fail the check.
+.PHONY: eco-log-mutants eco-log-mutants-bad
+eco-log-mutants: $(ECO_SRC)/applied
+	bash $(PROJECT_DIR)/tests/eco_log_mutants.sh $(ECO_SRC) $(PROJECT_DIR)/tests/eco_log_mutants.txt $(ECO_DIR)/log_mutants
+
+eco-log-mutants-bad: $(ECO_SRC)/applied
+	if bash $(PROJECT_DIR)/tests/eco_log_mutants.sh $(ECO_SRC) $(PROJECT_DIR)/tests/cases/log_mutant_null.txt \
+	    $(ECO_DIR)/log_mutants_bad > $(ECO_DIR)/log_mutants_bad.log 2>&1; then \
+	    echo "eco_log_mutants.sh passed a mutant that changes nothing"; exit 1; fi
+	grep -E '^FAIL .* survived$$' $(ECO_DIR)/log_mutants_bad.log
