@@ -212,14 +212,43 @@ complete run is signoff_08e, on a clean checkout's build of the same DEF:
      -
 
 The hold figure is release 1.2's own worst path, at an input of port 8 far
-from the ECO's cells; it lost 0.8 ps, which was not traced.
+from the ECO's cells; it lost 0.8 ps.
+
+Trace of the 0.8 ps (after run signoff_08e). Port budgets count from the
+mean clock arrival at the registers, and the sign-off timing run states
+that as a ``-reference_pin`` on one register for each corner (its
+``effective.sdc``). At the fast corner, release 1.2's run referred every
+input to ``g_bank[2].u_bank.s5_entry_q[57]``, the ECO's run to
+``g_bank[3].u_bank.u_trackers.buffer_q[0][28]``. The path itself is the
+same in both reports: input buffer ``input1449``, ``_125717_``, the same
+capture clock path and the same delays to 0.1 ps. A timing session of the
+project's own (``flow/check_load.tcl``, fast corner, each layout with its
+own sign-off parasitics) read:
+
+.. code-block:: text
+
+                                                    release 1.2   ECO
+   mean clock arrival at the registers (ps)         189.324       189.338
+   s5_entry_q[57] clock pin, early arrival (ps)     177.652       177.662
+   buffer_q[0][28] clock pin, early arrival (ps)    176.795       176.800
+
+Both registers' arrivals moved by 0.01 ps at most and the mean by
+0.014 ps, but the register that the budget refers to changed, and the new
+one's early arrival is 0.86 ps earlier; every input's launch moved with
+it, hence the 0.8 ps on this input path. The ECO changed the clock
+network only through the three gated clock nets that the router touched
+beyond the stage's own (``clknet_0__021633_``, ``clknet_0__021636_``,
+``clknet_0__021637_``) and the coupling of the rerouted nets. How the
+sign-off command chooses among registers that lie this close to the mean
+was not read.
 
 What was not checked
 --------------------
 
 - The testbench's mutants were drawn by the sign-off command over the
-  whole RTL; none fell in the log logic, so the mutant figures say nothing
-  about the new test.
+  whole RTL; none fell in the log logic, so the sign-off mutant figures say
+  nothing about the new test. Hand-written mutants of the log logic were
+  added afterwards (run mutants_03).
 - The project's script that runs the testbench outside sign-off
   (``tests/run_bench.sh``) keeps release 1.2's run list; the logs test runs
   only through sign-off.

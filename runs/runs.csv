@@ -84,3 +84,4 @@ eco_01,functional ECO of release 1.3 on release 1.2's routed database (80 cells 
 signoff_08,make signoff --record side by side on a clean clone of e007217 (release 1.2: SIGNOFF OPEN; 27 passed; same figures; the ECO run stopped by the out-of-memory killer),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_08.rst
 signoff_08e,ECO configuration's sign-off run repeated alone on the build of signoff_08 (SIGNOFF OPEN: only the access rate goal open; 28 passed; 109 added; 270 nets rerouted),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_08.rst
 ci_08,CI from a clean clone of e007217 (38 steps; 1592 s at 4 threads; ECO left to make signoff),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_08.rst
+mutants_03,hand-written mutants of release 1.3's log logic through the patched bench's errors and logs tests (16 of 16 killed; comment-only mutant survives and fails the check),,,,,,,,,,,mutants_03_log_logic.rst
