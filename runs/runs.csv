@@ -85,3 +85,6 @@ signoff_08,make signoff --record side by side on a clean clone of e007217 (relea
 signoff_08e,ECO configuration's sign-off run repeated alone on the build of signoff_08 (SIGNOFF OPEN: only the access rate goal open; 28 passed; 109 added; 270 nets rerouted),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_08.rst
 ci_08,CI from a clean clone of e007217 (38 steps; 1592 s at 4 threads; ECO left to make signoff),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_08.rst
 mutants_03,hand-written mutants of release 1.3's log logic through the patched bench's errors and logs tests (16 of 16 killed; comment-only mutant survives and fails the check),,,,,,,,,,,mutants_03_log_logic.rst
+signoff_09,make signoff --record side by side on a clean clone of b97b8aa (release 1.3: both configurations SIGNOFF OPEN with only the access rate goal open; 27 and 28 passed; same figures as signoff_07 and signoff_08e; 4809 s),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_09.rst
+signoff_09r,signoff run --release of release 1.2's configuration on the build of signoff_09 (SIGNOFF FAIL: the access rate goal; 28 passed; record 17 of 17),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_09.rst
+signoff_09re,signoff run --release of the ECO configuration on the build of signoff_09 (SIGNOFF FAIL: the access rate goal; 29 passed; record 17 of 17),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_09.rst
