@@ -88,3 +88,4 @@ mutants_03,hand-written mutants of release 1.3's log logic through the patched b
 signoff_09,make signoff --record side by side on a clean clone of b97b8aa (release 1.3: both configurations SIGNOFF OPEN with only the access rate goal open; 27 and 28 passed; same figures as signoff_07 and signoff_08e; 4809 s),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_09.rst
 signoff_09r,signoff run --release of release 1.2's configuration on the build of signoff_09 (SIGNOFF FAIL: the access rate goal; 28 passed; record 17 of 17),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_09.rst
 signoff_09re,signoff run --release of the ECO configuration on the build of signoff_09 (SIGNOFF FAIL: the access rate goal; 29 passed; record 17 of 17),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_09.rst
+ci_09,CI from a clean clone of ee07a6b (40 steps incl. the log mutants; 1636 s at 4 threads; ECO layout left to make signoff),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_09.rst
