@@ -626,10 +626,26 @@ module bir_bank_trackers #(
       region_busy <= commit_active & busy_any;
   end
 
+  // WRITE IN FLIGHT
+  // A tracker stays allocated until its clear-busy write has left the buffer for the table. The replay
+  // buffer's wake names the tracker alone, so a new use taken before that write would be woken by it.
+  reg [7:0] writing_q;
+
+  always @(posedge clk) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      if (rst)
+        writing_q[e] <= 1'b0;
+      else if (clear_valid && clear_entry == e[2:0])
+        writing_q[e] <= 1'b1;
+      else if (write_taken && write_tracker == e[2:0])
+        writing_q[e] <= 1'b0;
+    end
+  end
+
   // STATUS TO THE BANK
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_status
-      assign free[entry] = state_q[entry] == FREE;
+      assign free[entry] = (state_q[entry] == FREE) & ~writing_q[entry];
       assign generation[entry * 2 +: 2] = gen_q[entry];
     end
   endgenerate

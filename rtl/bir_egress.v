@@ -43,7 +43,7 @@ module bir_egress #(
   output     [63:0]          west_snp_data,
   output reg [7:0]           east_snp_valid,
   output     [63:0]          east_snp_data,
-  input      [15:0]          snp_credit
+  input      [47:0]          snp_credit       // entries freed, three bits per port
 );
 
   wire [15:0] credit_ok;        // ports with a free snoop queue entry
@@ -251,7 +251,7 @@ module bir_egress #(
     for (port = 0; port < 16; port = port + 1) begin : g_credit
       reg  [2:0] credit;
       reg        available;
-      wire [2:0] credit_next = credit - {2'b0, sent[port]} + {2'b0, snp_credit[port]};
+      wire [2:0] credit_next = credit - {2'b0, sent[port]} + snp_credit[3 * port +: 3];
 
       always @(posedge clk) begin
         if (rst) begin

@@ -11,7 +11,8 @@ module bir_snoop_queue (
   output reg        snp_valid,
   output     [63:0] snp_data,
   input             snp_ready,
-  output reg        snp_credit
+  input             flush,
+  output reg [2:0]  snp_credit
 );
 
   // FOUR-ENTRY BUFFER
@@ -21,11 +22,25 @@ module bir_snoop_queue (
   reg [1:0]  write_pointer;
   reg [2:0]  count;
 
+  // FLUSH
+  // An ACK_FLUSH of this host drops every snoop still held here, one cycle
+  // after the register block's pulse, which is when the trackers stop
+  // awaiting the host. A snoop in the fanout register then was launched for
+  // a tracker that still awaits the host, so it is kept.
+  reg flush_q;
+
+  always @(posedge clk) begin
+    if (rst)
+      flush_q <= 1'b0;
+    else
+      flush_q <= flush;
+  end
+
   // snp_ready arrives late, so every next state is prepared for both
   // outcomes and snp_ready only selects between them.
   wire taken = snp_valid & snp_ready;
-  wire out_free = ~snp_valid | snp_ready;
-  wire buffer_empty = (count == 3'd0);
+  wire out_free = ~snp_valid | snp_ready | flush_q;
+  wire buffer_empty = (count == 3'd0) | flush_q;
 
   wire [2:0] count_held = count + {2'b0, fan_valid};
   wire [2:0] count_freed = buffer_empty ? 3'd0 : count + {2'b0, fan_valid} - 3'd1;
@@ -37,6 +52,9 @@ module bir_snoop_queue (
     if (rst) begin
       read_pointer <= 2'd0;
       write_pointer <= 2'd0;
+      count <= 3'd0;
+    end else if (flush_q) begin
+      read_pointer <= write_pointer;
       count <= 3'd0;
     end else if (out_free) begin
       read_pointer <= read_freed;
@@ -72,11 +90,14 @@ module bir_snoop_queue (
   assign snp_data = {6'd0, 4'd1, out_word};
 
   // CREDIT RETURN
+  // A flush returns the dropped entries, the output register's among them.
   always @(posedge clk) begin
     if (rst)
-      snp_credit <= 1'b0;
+      snp_credit <= 3'd0;
+    else if (flush_q)
+      snp_credit <= count + {2'd0, snp_valid};
     else
-      snp_credit <= taken;
+      snp_credit <= {2'd0, taken};
   end
 
 endmodule

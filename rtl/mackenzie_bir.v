@@ -515,7 +515,7 @@ module mackenzie_bir #(
   wire [63:0]          west_snp_data;
   wire [7:0]           east_snp_valid;
   wire [63:0]          east_snp_data;
-  wire [15:0]          snp_credit;
+  wire [47:0]          snp_credit;
   wire [15:0]          cpl_push_valid;
   wire [223:0]         cpl_push_data;
   wire [15:0]          cpl_credit;
@@ -646,7 +646,8 @@ module mackenzie_bir #(
         .snp_valid  (snp_valid[port]),
         .snp_data   (snp_data[64*port+:64]),
         .snp_ready  (snp_ready[port]),
-        .snp_credit (snp_credit[port])
+        .flush      (ack_flush[port]),
+        .snp_credit (snp_credit[3*port+:3])
       );
 
       bir_cpl_queue u_cpl_queue (
