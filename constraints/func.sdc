@@ -20,11 +20,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The three macro models have a typical view only, so their own delays and
-# checks get 10% either way instead of 5%.
+# The three macro models have a typical view only, so their own delays get
+# 10% either way instead of 5%, and their setup and hold checks grow by 10%.
+# A check reads only check derates, and a hold check takes the early one.
 set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
+set_timing_derate -early 1.10 -cell_check $typical_only
+set_timing_derate -late 1.10 -cell_check $typical_only
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
