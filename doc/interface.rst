@@ -181,8 +181,11 @@ with ``ERROR``, on the port where it arrived.
    * - 2
      - ``TIMEOUT``
      - as ``DONE``, but at least one invalidated host did not acknowledge
-       within the region's timeout. Those hosts stay recorded as sharers and
-       the event is logged. Software must treat those hosts as faulty.
+       within the region's timeout. An acknowledgment that arrives between
+       the timeout and the completion removes its host. The hosts still
+       unacknowledged when the completion is issued (possibly none) stay
+       recorded as sharers and are logged. Software must treat those hosts as
+       faulty.
    * - 3
      - ``ERROR``
      - illegal opcode or requester field; nothing was done
@@ -234,7 +237,8 @@ Outcome of each request, once the line is not busy:
    * - ``EVICT`` from host R
      - any
      - nobody
-     - R removed from the sharers; a line left with no sharer is removed
+     - R removed from the sharers, the owned state unchanged; a line left
+       with no sharer is removed
      - ``DONE``
 
 Two cases widen the snoops of a ``WR_OWN``, hit or miss:
@@ -247,9 +251,10 @@ Two cases widen the snoops of a ``WR_OWN``, hit or miss:
   because the line that the bad way held is unknown.
 
 In a region in broadcast mode the same widening applies to every other
-snoop that the bank sends for a line of that region: the owner's snoop of a
-``RD_SHARED`` and the snoops of an eviction also go to the whole group less
-the requester. The extra snoops cost only invalidations of unreported
+snoop that the bank sends for a line of that region. The owner's snoop of a
+``RD_SHARED`` also goes to the whole group less the requester, and the
+snoops of an eviction go to the whole group less the host whose request
+needs the way. The extra snoops cost only invalidations of unreported
 copies, never a lost one.
 
 The ownership table's snoop group never removes a recorded sharer from the
@@ -261,7 +266,9 @@ that is neither busy nor poisoned with the fewest sharers, the
 lowest-numbered on a tie. If the
 victim has sharers, they are invalidated first (their snoops carry no
 requester and produce no completion), and the new request waits. If all those
-hosts acknowledge, the way is freed and the request proceeds. If the eviction
+hosts acknowledge, the way is freed and the request proceeds. The freed way
+is not held for the request. Another miss of the set may take it first, and
+the request then chooses a victim again. If the eviction
 times out, the victim stays with its unacknowledged hosts as sharers, the
 timeout is logged, and the waiting request completes ``NOT_TRACKED`` without
 trying another eviction. A request whose set has four busy or poisoned ways
@@ -284,7 +291,8 @@ Acknowledgment channel
   Credit based. After initialization the slice raises ``pNN_ack_credit`` for
   four cycles, one credit each, and afterwards for one cycle for each
   acknowledgment it takes. A host sends one acknowledgment per credit, exactly
-  one for each snoop it receives, in any order. The slice takes an
+  one for each snoop it receives, in any order, and none for a snoop taken
+  before an ``ACK_FLUSH`` write of its bit (see Timeouts). The slice takes an
   acknowledgment in the cycle after it arrives. An acknowledgment whose tracker
   is idle, whose generation differs, or whose host is not awaited is dropped
   and counted as stray.
@@ -305,7 +313,14 @@ What a host must do
 
 - Send a request's requester field equal to its port number.
 - Take every snoop and acknowledge it, with the tracker number and
-  generation copied, without waiting on its own traffic.
+  generation copied, without waiting on its own traffic. After an
+  ``ACK_FLUSH`` write of its bit, the host must not acknowledge a snoop that
+  it took before the write.
+- Allow ``pNN_snp_valid`` to fall without ``pNN_snp_ready`` after an
+  ``ACK_FLUSH`` write of its bit, which withdraws a presented snoop. At no
+  other time is a snoop withdrawn.
+- Write back and drop a modified copy of a line before sending
+  ``RD_SHARED`` for it.
 - A host that receives a snoop for a line while one of its own requests for
   that line (``RD_SHARED`` or ``WR_OWN``) is outstanding must treat that
   request's completion, whatever its status, as ``NOT_TRACKED``: it must not
@@ -338,6 +353,12 @@ again until each of them has arrived or software has written those hosts to
 ``ACK_FLUSH``. A late acknowledgment therefore never completes a later
 invalidation.
 
+The ``ACK_FLUSH`` write also discards every snoop queued in the slice for a
+written host that the host has not yet taken, so a snoop issued before the
+flush never reaches the host afterwards and its answer cannot complete a
+later use of its tracker. Snoops that the slice sends after the write belong
+to invalidations that still await the host and are delivered.
+
 Registers
 ---------
 
@@ -362,7 +383,8 @@ and writes to them are ignored. Register accesses have no wait state.
    * - 0x004
      - ``LAUNCH_LIMIT``
      - RW
-     - [15:0] ticks from tracker allocation to a timeout before launch
+     - [15:0] ticks from tracker allocation to a timeout before launch.
+       0 acts as 1.
      - 0x0100
    * - 0x008
      - ``CPL_LIMIT``
@@ -374,7 +396,11 @@ and writes to them are ignored. Register accesses have no wait state.
      - ``ACK_FLUSH``
      - WO
      - [15:0] hosts whose awaited acknowledgments are all cleared, in every
-       tracker (write after resetting those hosts)
+       tracker (write after resetting those hosts). A tracker that still
+       runs and is left awaiting no host completes ``DONE``. The write also
+       discards the snoops queued for those hosts that the host has not
+       taken, withdrawing one presented on ``pNN_snp_valid``, and returns
+       their credits to the egress.
      - 0
    * - 0x010
      - ``TIMEOUT_COUNT``
@@ -385,7 +411,8 @@ and writes to them are ignored. Register accesses have no wait state.
      - ``TIMEOUT_LOG``
      - RO
      - first timeout since the log was cleared: [15:0] hosts that did not
-       acknowledge, [21:16] tracker number, [22] eviction tracker, [31] valid
+       acknowledge (for a tracker that never launched, its recorded
+       targets), [21:16] tracker number, [22] eviction tracker, [31] valid
      - 0
    * - 0x018
      - ``ECC_COUNT``
@@ -419,7 +446,8 @@ and writes to them are ignored. Register accesses have no wait state.
    * - 0x800 + 8 r
      - ``OWNER[r].GROUP``
      - RW
-     - [15:0] snoop group of region r, [31:16] acknowledgment timeout in ticks
+     - [15:0] snoop group of region r, [31:16] acknowledgment timeout in
+       ticks (0 acts as 1)
      - 0x0100FFFF
    * - 0x804 + 8 r
      - ``OWNER[r].MODE``
@@ -467,17 +495,19 @@ The table has one entry per region (r from 0 to 255). A write of
 ``OWNER[r].GROUP`` goes to a staging register. A write of ``OWNER[r].MODE``
 copies the staged group and timeout, with the new mode, into a commit register
 and starts a change of region r: new launches of invalidations to region r
-stall, the slice waits until no launched tracker of region r is awaiting
-acknowledgments, writes the entry and releases the region. ``STATUS[1]`` is
-high meanwhile. Software must write ``GROUP`` before ``MODE`` for each change.
+stall, the slice waits until no launched tracker of region r still waits for
+acknowledgments within its timeout, writes the entry and releases the region.
+``STATUS[1]`` is high meanwhile. Software must write ``GROUP`` before ``MODE``
+for each change.
 Any access to the table window while a commit is pending, or before
 initialization is done, is held with wait states. Reads of the table window
 return the committed entry after two wait states.
 
-A request that reaches the table decision after the commit sees the new mode;
-one that reaches it before sees the old mode. The order between a change and
-requests in flight is otherwise free. Trackers that were allocated but had not
-launched when the change began launch with the new entry.
+A request that reaches the table decision after the commit sees the new
+mode, and one that reaches it before sees the old mode. A tracker decided
+before a change and launched after it launches with the new entry's group and
+timeout, widened if the mode at its decision or the new mode is broadcast.
+The order between a change and requests in flight is otherwise free.
 
 Errors
 ------
@@ -545,8 +575,9 @@ Where requests meet
      - After ``CPL_LIMIT`` ticks its completions are discarded and counted;
        other ports continue.
    * - Ownership change during traffic
-     - See Ownership table. Launches to the changing region stall until its
-       launched trackers are done.
+     - See Ownership table. Launches to the changing region stall until none
+       of its launched trackers still waits for acknowledgments within its
+       timeout.
    * - AHB-Lite access during initialization
      - Register accesses are served. Table-window accesses wait until
        initialization ends.

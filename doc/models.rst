@@ -107,6 +107,9 @@ What the protocol model leaves out:
 - ownership changes through AHB-Lite, ``ACK_FLUSH``, the completion discard
   after ``CPL_LIMIT``, and stalled snoop queues;
 - ``RD_SHARED`` in broadcast mode (hosts there take copies without asking);
+- the group snoops of an eviction in a broadcast region. The model snoops
+  only the recorded sharers on an eviction, and a later ``WR_OWN`` in a
+  broadcast region snoops the group anyway;
 - the tracker generation. Because a timed-out tracker is withheld until its
   late acknowledgments arrive, the model asserts instead that no
   acknowledgment is ever stray.
@@ -353,9 +356,6 @@ below to write the models. The specification should state them.
 - ``EVICT`` waits for a busy line like the other opcodes, and a request that
   only waits behind an older request to its line is ready at once but issues
   only after that request has left the replay buffer.
-- An eviction snoops only the recorded sharers, never the region's group, in
-  either mode. A later ``WR_OWN`` in a broadcast region snoops the group
-  anyway.
 - A ``WR_OWN`` that misses in a broadcast region enters the line busy with no
   sharer and takes a tracker for the group. Its completion leaves the
   requester and any host that did not acknowledge as sharers.

@@ -117,7 +117,9 @@ still times out. A tracker that times out before launch passes the egress once
 without snoops, so that its payload is written. A tracker that times out with
 acknowledgments outstanding keeps its pending vector and is withheld from
 allocation until late acknowledgments or an ``ACK_FLUSH`` write clear it. The
-2-bit generation therefore never wraps onto a snoop that is still awaited.
+write also drops the snoops still queued for the flushed hosts, so none of
+them can be answered after the flush. The 2-bit generation therefore never
+wraps onto a snoop that is still awaited or still queued.
 
 Broadcast mode
 --------------
@@ -166,11 +168,11 @@ Throughput under spread traffic
 
 A bank makes one table access a cycle while requests for it reach it. With
 every port sending each request to a bank drawn at random, the testbench's
-saturating window measured 0.893 accesses per cycle at the least used bank
-(workload run, seed 1) with the ingress of commit 7003c7d, and 0.928 with the
-crossbar that sees both entries of each queue (commit ded04df; seeds 2 and 3
-gave 0.914 and 0.925), against the 0.98 that the workload run requires. The
-cause is the supply of requests, not the bank.
+saturating window at ``BANKS`` = 4 measured 0.893 accesses per cycle at the
+least used bank (workload run, seed 1) with the ingress of commit 7003c7d,
+and 0.928 with the crossbar that sees both entries of each queue (commit
+ded04df; seeds 2 and 3 gave 0.914 and 0.925), against the 0.98 that the
+workload run requires. The cause is the supply of requests, not the bank.
 
 Under saturating load every port's queue is full, so the slice holds a fixed
 number of requests, and each one that a bank takes is replaced by a request
@@ -599,8 +601,10 @@ decoders. At ``BANKS`` = 4 synthesis gives 77,037 cells, the count nearest
 80,000 in the accepted range, so ``BANKS`` is 4. The planned size is
 therefore 77,000 cells and 18 macros (16 sharer-table ways, the ownership
 table and the payload RAM), with 11,845 um2 of macros. Four banks give 4,096
-table entries per slice and four table accesses per cycle; the latency bound
-and the per-bank throughput figures are unchanged.
+table entries per slice and four table accesses per cycle. The latency bound
+and the peak of one access per bank and cycle are unchanged. The
+spread-traffic figure of 0.928 (Throughput under spread traffic) was
+measured at ``BANKS`` = 4.
 
 RTL freeze
 ----------

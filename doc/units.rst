@@ -28,7 +28,8 @@ Hierarchy
      - acknowledgment register and credits
    * - ``g_port[NN].u_snoop_queue``
      - ``bir_snoop_queue``
-     - S8 five-entry snoop queue and output register
+     - S8 five-entry snoop queue and output register, flush on
+       ``ACK_FLUSH``
    * - ``g_port[NN].u_cpl_queue``
      - ``bir_cpl_queue``
      - four-entry completion queue, stall timer, discard
@@ -171,7 +172,8 @@ combinational.
    * - ``ack_flush``
      - in
      - 16
-     - pulse: clear these hosts' bits in every tracker's pending vector
+     - pulse from the owner, which also goes to the snoop queues: clear
+       these hosts' bits in every tracker's pending vector
    * - ``tick``, ``launch_limit``
      - in
      - 1, 16
@@ -255,7 +257,8 @@ combinational.
    * - ``region_busy``
      - out
      - 1
-     - a launched tracker of ``commit_region`` awaits acknowledgments
+     - a launched tracker of ``commit_region`` still waits for
+       acknowledgments within its timeout
    * - ``maint_valid``, ``maint_set``, ``maint_way``
      - in
      - 1, 8, 2
@@ -279,6 +282,14 @@ reported per bank: ``west_fifo_*`` and ``east_fifo_*`` for the side FIFOs
 egress). Every ``cand_*`` output comes straight from its register: the
 trackers choose a cycle ahead which one will be offered.
 
+A tracker leaves its ``COMPLETING`` state when its clear-busy payload
+(``clear_payload``) enters the bank's two-entry clear-busy buffer, but it
+counts as free for allocation (the bank's ``free`` vector) only once that
+buffered write has been issued to the table. The replay buffer's wakeup
+names the tracker number alone, so a replay entry woken by the write of a
+tracker's eviction is always woken by the use that it waits for, never by
+an earlier use of that tracker.
+
 Egress interface
 ----------------
 
@@ -290,13 +301,21 @@ lowest), drives ``cand_grant[BANKS-1:0]`` and the S8 result buses
 while ``own_hold`` is high), the payload write port (``payload_we``,
 ``payload_waddr[5:0]``, ``payload_wdata[63:0]``), and per edge a fanout
 register: ``west_snp_valid[7:0]`` (one bit per port), ``west_snp_data[63:0]``,
-and the same for east. Each ``bir_snoop_queue`` returns a credit pulse
-``snp_credit`` when an entry leaves. The egress starts with five credits per
-port, skips at S6 a candidate whose known targets lack a credit or whose
-region is ``commit_region`` while ``commit_active``, and bounces at S7 a
-multicast whose final targets lack a credit. Final targets are
+and the same for east. Each ``bir_snoop_queue`` returns a count of freed
+entries, ``snp_credit[2:0]`` per port (the entries taken by the host, or on
+a flush the entries dropped), which the egress adds to that port's credit
+count. The egress starts with five credits per port, skips at S6 a candidate
+whose known targets lack a credit or whose region is ``commit_region`` while
+``commit_active``, and bounces at S7 a multicast whose final targets lack a
+credit. Final targets are
 ``cand_targets | (cand_group | mode broadcast ? group & ~(1 << requester) : 0)``,
 none for ``cand_timeout``.
+
+Each snoop queue registers its bit of ``ack_flush``. One cycle after the
+owner's pulse, the cycle in which the trackers clear the flushed pending
+bits, the queue drops its four-entry buffer and its output register, so
+``snp_valid`` can fall without ``snp_ready``. A snoop that arrives from the
+fanout register in that cycle is kept.
 
 Completion path interface
 -------------------------
@@ -332,5 +351,5 @@ sequence (``commit_active``, ``commit_region``, OR of the banks'
 ``region_busy``), the ownership initialization, ``init_done`` for the whole
 slice (its own and all banks'), the logs and counters fed by the banks'
 event pulses, the ports' stray pulses and the completion queues' discard
-pulses, and the ``launch_limit``, ``cpl_limit``, ``ack_flush`` and
-``maint_*`` outputs.
+pulses, and the ``launch_limit``, ``cpl_limit``, ``ack_flush`` (to the banks
+and the snoop queues) and ``maint_*`` outputs.
