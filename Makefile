@@ -8,7 +8,7 @@ CONFIG = signoff/mackenzie_bir.toml
 .PHONY: all function rtl-equivalence rtl-equivalence-bad mutants mutant-equivalence mutant-proofs mutant-proofs-bad candidate-proof candidate-proof-bad early signoff ci model
 
 include $(PROJECT_DIR)/flow/flow.mk
-include $(PROJECT_DIR)/flow/eco.mk
+include $(PROJECT_DIR)/tests/testbench.mk
 include $(PROJECT_DIR)/flow/gatesim.mk
 include $(PROJECT_DIR)/flow/checks.mk
 include $(PROJECT_DIR)/tests/latency.mk
@@ -17,8 +17,8 @@ include $(PROJECT_DIR)/tests/latency.mk
 all: place picture
 
 # FUNCTION
-# The testbench on the RTL, through the sign-off command's own bench check.
-function:
+# The patched testbench on the RTL, through the sign-off command's own bench check.
+function: $(TESTBENCH_DIR)/applied
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function -j $(THREADS)
 
 # RTL EQUIVALENCE
@@ -37,7 +37,7 @@ rtl-equivalence-bad:
 	[ $$? -eq 1 ] || { echo "RTL equivalence passed a broken copy"; exit 1; }
 
 # COVERAGE AND MUTANTS
-mutants:
+mutants: $(TESTBENCH_DIR)/applied
 	signoff run $(CONFIG) --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants -j $(THREADS)
 
 # MUTANT PROOFS
@@ -97,7 +97,7 @@ candidate-proof-bad:
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed DEF.
-early: $(BUILD_DIR)/place/$(DESIGN).def
+early: $(BUILD_DIR)/place/$(DESIGN).def $(TESTBENCH_DIR)/applied
 	signoff run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff/early -j $(THREADS)
 
 # SIGN-OFF
@@ -110,31 +110,13 @@ SIGNOFF_THREADS ?= 4
 ROUTED_NETLIST = $(BUILD_DIR)/flow/6_final.v
 OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift-bad reset-x reset-x-bad \
 	power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad \
-	latency-rtl latency-gates latency-gates-bad
+	latency-rtl latency-gates latency-gates-bad hand-mutants hand-mutants-bad
 
-#
-# The ECO of release 1.3 is built on the frozen layout and signed off with
-# its own configuration, after its own checks. SIGNOFF_SIDE_BY_SIDE=1 runs
-# the two sign-off runs at once, each with SIGNOFF_THREADS jobs. Both
-# record into runs/signoff.csv under their own names; after a run with
-# --record side by side, check that the file holds both names' rows.
-ECO_CONFIG = signoff/mackenzie_bir_eco.toml
-SIGNOFF_SIDE_BY_SIDE ?= 0
-
-signoff: $(BUILD_DIR)/flow/6_final.gds $(ECO_FLOW)/6_final.gds
+signoff: $(BUILD_DIR)/flow/6_final.gds $(TESTBENCH_DIR)/applied
 	status=0; \
 	$(MAKE) -k SCAN_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	mkdir -p $(BUILD_DIR)/signoff; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	    signoff run $(ECO_CONFIG) --out $(BUILD_DIR)/signoff/eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
-	        > $(BUILD_DIR)/signoff/eco.log 2>&1 & eco_run=$$!; \
-	    signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	    wait $$eco_run || status=1; cat $(BUILD_DIR)/signoff/eco.log; \
-	else \
-	    signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	    signoff run $(ECO_CONFIG) --out $(BUILD_DIR)/signoff/eco -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	fi; \
+	signoff run $(CONFIG) --out $(BUILD_DIR)/signoff/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) power-breakdown POWER_TABLE=$(BUILD_DIR)/signoff/full/power/instances.tsv || status=1; \
 	exit $$status
 

@@ -42,22 +42,22 @@
   "files": [
    "tb/macros/bir_inject_pkg.sv",
    "model/bir_ref_pkg.sv",
-   "tb/bir_tb_pkg.sv",
-   "tb/bir_scoreboard_pkg.sv",
-   "tb/bir_seq_pkg.sv",
-   "tb/bir_test_performance_pkg.sv",
-   "tb/bir_test_reset_pkg.sv",
-   "tb/bir_test_errors_pkg.sv",
-   "tb/bir_test_ownership_pkg.sv",
-   "tb/bir_test_hazards_pkg.sv",
-   "tb/bir_test_eviction_pkg.sv",
-   "tb/bir_test_broadcast_pkg.sv",
-   "tb/bir_test_stalls_pkg.sv",
-   "tb/bir_test_timeouts_pkg.sv",
-   "tb/bir_test_hash_pkg.sv",
-   "tb/bir_host.sv",
-   "tb/bir_ahb_master.sv",
-   "tb/bir_tb.sv"
+   "build/testbench/tb/bir_tb_pkg.sv",
+   "build/testbench/tb/bir_scoreboard_pkg.sv",
+   "build/testbench/tb/bir_seq_pkg.sv",
+   "build/testbench/tb/bir_test_performance_pkg.sv",
+   "build/testbench/tb/bir_test_reset_pkg.sv",
+   "build/testbench/tb/bir_test_errors_pkg.sv",
+   "build/testbench/tb/bir_test_ownership_pkg.sv",
+   "build/testbench/tb/bir_test_hazards_pkg.sv",
+   "build/testbench/tb/bir_test_eviction_pkg.sv",
+   "build/testbench/tb/bir_test_broadcast_pkg.sv",
+   "build/testbench/tb/bir_test_stalls_pkg.sv",
+   "build/testbench/tb/bir_test_timeouts_pkg.sv",
+   "build/testbench/tb/bir_test_hash_pkg.sv",
+   "build/testbench/tb/bir_host.sv",
+   "build/testbench/tb/bir_ahb_master.sv",
+   "build/testbench/tb/bir_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -66,7 +66,7 @@
    "+test=latency",
    "+test=workload",
    "+test=reset",
-   "+test=errors",
+   "+test=errors,logs",
    "+test=ownership",
    "+test=hazards",
    "+test=eviction",

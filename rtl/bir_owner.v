@@ -482,21 +482,17 @@ module bir_owner #(
   reg [23:0] timeout_log;       // {valid, eviction, tracker, hosts}
   reg [14:0] ecc_log;           // {valid, fatal, bank, way, set}
 
-  // Release 1.2's next state, which logs the last event. The nets are kept
-  // so that the layout ECO finds this logic as it stands and adds only
-  // what follows it.
-  wire timeout_any = |timeout_event;
-  wire ecc_any = |ecc_event;
-  (* keep *) wire [23:0] timeout_log_last = rst ? 24'd0 : timeout_any ? {1'b1, timeout_word} : timeout_log;
-  (* keep *) wire [14:0] ecc_log_last = rst ? 15'd0 : ecc_any ? {1'b1, ecc_word} : ecc_log;
-
   // A log keeps its first event until a write to its count. The write
   // clears the log in its address phase, a cycle ahead of the count,
   // because the counts add the events a cycle late. An event then enters
   // the new log exactly when it enters the new count, and a read right
   // after the write finds the log cleared.
-  wire clear_timeout_log = address_phase & ahb_hwrite & (address_index == INDEX_TIMEOUT_COUNT);
-  wire clear_ecc_log = address_phase & ahb_hwrite & (address_index == INDEX_ECC_COUNT);
+  wire        timeout_any = |timeout_event;
+  wire        ecc_any = |ecc_event;
+  wire [23:0] timeout_new = {1'b1, timeout_word};
+  wire [14:0] ecc_new = {1'b1, ecc_word};
+  wire        clear_timeout_log = address_phase & ahb_hwrite & (address_index == INDEX_TIMEOUT_COUNT);
+  wire        clear_ecc_log = address_phase & ahb_hwrite & (address_index == INDEX_ECC_COUNT);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -504,13 +500,13 @@ module bir_owner #(
       ecc_log <= 15'd0;
     end else begin
       if (clear_timeout_log)
-        timeout_log <= timeout_log_last & {24{timeout_any}};
-      else if (~timeout_log[23])
-        timeout_log <= timeout_log_last;
+        timeout_log <= timeout_any ? timeout_new : 24'd0;
+      else if (timeout_any && !timeout_log[23])
+        timeout_log <= timeout_new;
       if (clear_ecc_log)
-        ecc_log <= ecc_log_last & {15{ecc_any}};
-      else if (~ecc_log[14])
-        ecc_log <= ecc_log_last;
+        ecc_log <= ecc_any ? ecc_new : 15'd0;
+      else if (ecc_any && !ecc_log[14])
+        ecc_log <= ecc_new;
     end
   end
 

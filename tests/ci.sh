@@ -74,10 +74,9 @@ step handoff make THREADS="$THREADS" handoff
 step handoff-bad make THREADS="$THREADS" handoff-bad
 step handoff-timing-bad make THREADS="$THREADS" handoff-timing-bad
 
-# RELEASE 1.3'S LOG LOGIC (patched sources only; the ECO's layout is left
-# to make signoff)
-step eco-log-mutants make THREADS="$THREADS" eco-log-mutants
-step eco-log-mutants-bad make THREADS="$THREADS" eco-log-mutants-bad
+# HAND-WRITTEN MUTANTS OF THE PATCHED TESTBENCH'S TESTS
+step hand-mutants make THREADS="$THREADS" hand-mutants
+step hand-mutants-bad make THREADS="$THREADS" hand-mutants-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

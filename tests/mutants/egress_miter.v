@@ -11,7 +11,7 @@ module egress_miter #(
   input  [33:0]          own_rd_data,
   input                  commit_active,
   input  [7:0]           commit_region,
-  input  [15:0]          snp_credit
+  input  [47:0]          snp_credit
 );
 
   // CANDIDATE FIELDS
