@@ -69,10 +69,10 @@
    "+test=errors,logs",
    "+test=ownership",
    "+test=hazards",
-   "+test=eviction",
+   "+test=eviction,victims",
    "+test=broadcast",
    "+test=stalls",
-   "+test=timeouts",
+   "+test=timeouts,flush",
    "+test=hash",
    "+test=soak +seed=4"
   ],

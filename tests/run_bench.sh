@@ -6,13 +6,13 @@ RUNS=(
   "+test=latency"
   "+test=workload"
   "+test=reset"
-  "+test=errors"
+  "+test=errors,logs"
   "+test=ownership"
   "+test=hazards"
-  "+test=eviction"
+  "+test=eviction,victims"
   "+test=broadcast"
   "+test=stalls"
-  "+test=timeouts"
+  "+test=timeouts,flush"
   "+test=hash"
   "+test=soak +seed=4"
 )
@@ -20,10 +20,10 @@ PERIOD="+period_ns=0.952"
 
 case "${1:-}" in
   --four-state)
-    exec tools/bench_sim.sh four-state 1 +test=reset "$PERIOD"
+    BENCH_ROOT=$(pwd)/build/testbench exec tools/bench_sim.sh four-state 1 +test=reset "$PERIOD"
     ;;
   --random-start)
-    exec tools/bench_sim.sh random-start "${2:-7}" +test=reset "$PERIOD"
+    BENCH_ROOT=$(pwd)/build/testbench exec tools/bench_sim.sh random-start "${2:-7}" +test=reset "$PERIOD"
     ;;
   "")
     ;;
@@ -37,12 +37,15 @@ esac
 # kit where it lies.
 CELLS="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
+# The patched testbench lies in build/testbench (make testbench). Its
 # tb/bench.f lists the RTL files of release 1.1, so a module added since is
 # found in rtl/ by its file name.
-BUILD=build/bench
+SOURCES=build/testbench
+[ -f "$SOURCES/applied" ] || { echo "no patched testbench in $SOURCES: run make testbench"; exit 1; }
+BUILD=$(pwd)/build/bench
 mkdir -p "$BUILD"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module bir_tb "$CELLS" -f tb/bench.f -y rtl -Mdir "$BUILD" -o bir_tb > "$BUILD/build.log" 2>&1
+(cd "$SOURCES" && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module bir_tb "$CELLS" -f tb/bench.f -y rtl -Mdir "$BUILD" -o bir_tb) > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$BUILD/bir_tb" ]; then
   grep -E "%Error" "$BUILD/build.log" | head -20
   echo "bench build failed, see $BUILD/build.log"

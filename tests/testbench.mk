@@ -4,7 +4,7 @@
 # design.json names that copy. rtl/ and model/ are copied beside it, so the
 # folder is a whole source tree for the simulator and for mutated copies.
 TESTBENCH_DIR = $(BUILD_DIR)/testbench
-TB_PATCHES = $(PROJECT_DIR)/tb_patch/logs.patch
+TB_PATCHES = $(PROJECT_DIR)/tb_patch/logs.patch $(PROJECT_DIR)/tb_patch/trackers.patch
 
 .PHONY: testbench hand-mutants hand-mutants-bad
 testbench: $(TESTBENCH_DIR)/applied
@@ -25,10 +25,10 @@ $(TESTBENCH_DIR)/applied: $(STAMPS)/testbench.sha
 # runs a mutant that changes only a comment, which must survive and fail
 # the check.
 hand-mutants: $(TESTBENCH_DIR)/applied
-	bash $(PROJECT_DIR)/tests/log_mutants.sh $(TESTBENCH_DIR) $(PROJECT_DIR)/tests/log_mutants.txt $(BUILD_DIR)/hand_mutants
+	bash $(PROJECT_DIR)/tests/hand_mutants.sh $(TESTBENCH_DIR) $(PROJECT_DIR)/tests/hand_mutants.txt $(BUILD_DIR)/hand_mutants
 
 hand-mutants-bad: $(TESTBENCH_DIR)/applied
-	if bash $(PROJECT_DIR)/tests/log_mutants.sh $(TESTBENCH_DIR) $(PROJECT_DIR)/tests/cases/log_mutant_null.txt \
+	if bash $(PROJECT_DIR)/tests/hand_mutants.sh $(TESTBENCH_DIR) $(PROJECT_DIR)/tests/cases/hand_mutant_null.txt \
 	    $(BUILD_DIR)/hand_mutants_bad > $(BUILD_DIR)/hand_mutants_bad.log 2>&1; then \
-	    echo "log_mutants.sh passed a mutant that changes nothing"; exit 1; fi
+	    echo "hand_mutants.sh passed a mutant that changes nothing"; exit 1; fi
 	grep -E '^FAIL .* survived$$' $(BUILD_DIR)/hand_mutants_bad.log

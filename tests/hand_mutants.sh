@@ -7,7 +7,7 @@
 # run that ends without the bench's verdict (a build error, a crash) fails
 # the check.
 #
-# usage: tests/log_mutants.sh SOURCES LIST WORK
+# usage: tests/hand_mutants.sh SOURCES LIST WORK
 #   SOURCES  folder with rtl/, tb/ and model/ (build/testbench)
 #   LIST     mutants, one a line: name|file under SOURCES|sed expression[|plusargs]
 #   WORK     folder for the copies and logs, emptied first
