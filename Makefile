@@ -109,7 +109,7 @@ early: $(BUILD_DIR)/place/$(DESIGN).def $(TESTBENCH_DIR)/applied
 SIGNOFF_THREADS ?= 4
 ROUTED_NETLIST = $(BUILD_DIR)/flow/6_final.v
 OWN_CHECKS = check-route check-route-bad equivalence-route scan-shift scan-shift-bad reset-x reset-x-bad \
-	power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad \
+	power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad macro-slack macro-slack-bad handoff handoff-bad handoff-timing-bad \
 	latency-rtl latency-gates latency-gates-bad hand-mutants hand-mutants-bad
 
 signoff: $(BUILD_DIR)/flow/6_final.gds $(TESTBENCH_DIR)/applied

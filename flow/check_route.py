@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Fails when the routed design has router DRC markers or negative slack
-that the pending list does not name."""
+"""Fails when the routed design has router DRC markers, negative slack, or
+slew or capacitance violations that the pending list does not name."""
 import re
 import sys
 
@@ -33,7 +33,7 @@ def main():
     pending = pending_keys(pending_path)
     failures = []
 
-    for name in ("wns_ps", "hold_ps", "route_drc"):
+    for name in ("wns_ps", "hold_ps", "route_drc", "slew_violations", "cap_violations"):
         if name not in figures:
             failures.append(f"{name} missing from {summary_path}")
     if failures:
@@ -45,6 +45,7 @@ def main():
         setup = float(figures["wns_ps"])
         hold = float(figures["hold_ps"])
         drc = int(figures["route_drc"])
+        electrical = int(figures["slew_violations"]) + int(figures["cap_violations"])
     except ValueError as error:
         print(f"FAIL unreadable figure: {error}")
         return 1
@@ -65,6 +66,15 @@ def main():
             failures.append("drc")
     else:
         print("PASS no router DRC markers")
+
+    if electrical > 0:
+        listed = f"{design}:electrical" in pending
+        print(f"{'LISTED' if listed else 'FAIL'} {figures['slew_violations']} slew and "
+              f"{figures['cap_violations']} capacitance violations (scan_en free)")
+        if not listed:
+            failures.append("electrical")
+    else:
+        print("PASS no slew or capacitance violations (scan_en free)")
 
     return 1 if failures else 0
 

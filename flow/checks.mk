@@ -29,7 +29,7 @@ if $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) $(3) 
 	grep -h -E '^(FAIL|Error)' $(CHECK_DIR)/logs/$(2).log
 endef
 
-.PHONY: parasitics power-breakdown power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad handoff handoff-bad handoff-timing-bad
+.PHONY: parasitics power-breakdown power-breakdown-bad check-vt check-vt-bad port-skew port-skew-bad bank-slack bank-slack-bad macro-slack macro-slack-bad handoff handoff-bad handoff-timing-bad
 
 # PARASITICS
 parasitics: $(CHECK_DIR)/$(DESIGN).spef
@@ -118,6 +118,22 @@ bank-slack-bad: $(CHECK_DEF)
 	sed 's/u_bank\.\(west\|east\)_fifo_/u_bank.\1_queue_/g' $< > $(CHECK_DIR)/bad/bank.def
 	$(call expect_failure,bank_slack.tcl,bank_slack_bad,CHECK_CORNER=slow BANK_CHECK=setup \
 	    CHECK_DEF=$(CHECK_DIR)/bad/bank.def CHECK_SPEF= BANK_REPORT=$(CHECK_DIR)/bad/bank_slack.rst)
+
+# MACRO INPUT SLACK
+# Worst setup and hold into the RAM models' data, address and enable pins,
+# with their check derates, at each corner in a session of its own. The bad
+# twin asks for 1 ns of slack, which no path has, and must see the check fail.
+macro-slack: $(CHECK_DEF) $(CHECK_SPEF)
+	mkdir -p $(REPORT_DIR)
+	for corner in slow fast; do \
+	    $(CHECK_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/macro_slack.tcl RUN_LOG_NAME_STEM=macro_slack_$$corner \
+	        CHECK_CORNER=$$corner > /dev/null 2>&1 || { tail -15 $(CHECK_DIR)/logs/macro_slack_$$corner.log; exit 1; }; \
+	    sed -n '/^Model /,$$p' $(CHECK_DIR)/logs/macro_slack_$$corner.log > $(REPORT_DIR)/macro_slack_$$corner.txt; \
+	    cat $(REPORT_DIR)/macro_slack_$$corner.txt; \
+	done
+
+macro-slack-bad: $(CHECK_DEF) $(CHECK_SPEF)
+	$(call expect_failure,macro_slack.tcl,macro_slack_bad,CHECK_CORNER=fast MACRO_SLACK_LIMIT_PS=1000)
 
 # HAND-OFF VIEWS
 # Abstract LEF, netlist and pin order come from one session, the SDC of each

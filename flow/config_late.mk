@@ -31,6 +31,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/detail_route_hook.tcl
 export ECO_HOLD_TCL                 = $(PROJECT_DIR)/flow/eco_hold.tcl
 export ECO_HOLD_MARGIN              = 5
+export ECO_SLEW_MARGIN              = 5
 export ECO_SDC                      = $(PROJECT_DIR)/constraints/func.sdc
 # Ahead of that repair, the clock leaves of port registers that lie far
 # from the mean arrival take a faster or slower threshold-voltage twin of

@@ -25,8 +25,9 @@ proc eco_hold_slack {} {
     set held [worst_slack -min -corner fast]
     unset_case_analysis [get_ports scan_en]
     set free [worst_slack -min -corner fast]
+    set slew [sta::max_slew_violation_count]
     set_case_analysis 0 [get_ports scan_en]
-    return [list $held $free [worst_slack -max -corner slow]]
+    return [list $held $free [worst_slack -max -corner slow] $slew]
 }
 
 set block [ord::get_db_block]
@@ -40,7 +41,7 @@ source $::env(ECO_SKEW_TCL)
 foreach corner {slow fast} {
     read_spef -corner $corner $eco_dir/eco_before.spef
 }
-lassign [eco_hold_slack] held_before free_before setup_before
+lassign [eco_hold_slack] held_before free_before setup_before slew_before
 
 # Cells before the repair, with their masters and places.
 set before [dict create]
@@ -48,9 +49,19 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# SLEW REPAIR
+# Sign-off times the slew limits with scan_en free in both modes, and the
+# scan-enable leaves that timing repair buffered can end on routes over the
+# SDC's limit (34 inputs at 0.33 ns in run trackers_01). Drivers are
+# repaired to ECO_SLEW_MARGIN (%) under the limits with scan_en free.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
 # HOLD_REPAIR_ARGS keep the repair to the ends under the margin. Without
 # them it added 2,195 cells for 10 such ends in run route_07c.
-global_route -start_incremental
 if {$::env(HOLD_CELLS) ne ""} {
     unset_dont_use $::env(HOLD_CELLS)
 }
@@ -105,9 +116,9 @@ if {[llength $added] || [dict size $touched]} {
 
 eco_read_parasitics $eco_dir/eco_after.spef
 source $::env(ECO_SDC)
-lassign [eco_hold_slack] held_after free_after setup_after
-set summary [format "eco_cells_added %d\neco_nets_rerouted %d\nhold_before_ps %.1f\nhold_scan_free_before_ps %.1f\nsetup_before_ps %.1f\nhold_after_ps %.1f\nhold_scan_free_after_ps %.1f\nsetup_after_ps %.1f" \
-    [llength $added] [dict size $touched] $held_before $free_before $setup_before $held_after $free_after $setup_after]
+lassign [eco_hold_slack] held_after free_after setup_after slew_after
+set summary [format "eco_cells_added %d\neco_nets_rerouted %d\nhold_before_ps %.1f\nhold_scan_free_before_ps %.1f\nsetup_before_ps %.1f\nslew_violations_before %d\nhold_after_ps %.1f\nhold_scan_free_after_ps %.1f\nsetup_after_ps %.1f\nslew_violations_after %d" \
+    [llength $added] [dict size $touched] $held_before $free_before $setup_before $slew_before $held_after $free_after $setup_after $slew_after]
 puts $summary
 set out [open $eco_dir/eco_hold.summary w]
 puts $out $summary

@@ -1,7 +1,8 @@
 # FINAL FIGURES
 # Runs after the flow's final report, with the extracted parasitics read.
-# Slack per corner, cell counts by threshold voltage and the router's
-# remaining DRC markers go into one summary that CI and the README read.
+# Slack per corner, cell counts by threshold voltage, the router's
+# remaining DRC markers and the slew and capacitance violations go into one
+# summary that CI and the README read.
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
@@ -28,9 +29,15 @@ if {[file exists $drc_report]} {
     set drc unknown
 }
 
-set summary [format "cells %d\nslvt_cells %d\nwns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f\nhold_tns_ps %.1f\nroute_drc %s" \
+# Sign-off judges the slew and capacitance limits with scan_en free too.
+unset_case_analysis [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+
+set summary [format "cells %d\nslvt_cells %d\nwns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f\nhold_tns_ps %.1f\nroute_drc %s\nslew_violations %d\ncap_violations %d" \
     $cells $slvt [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] $drc]
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] $drc $slew_violations $cap_violations]
 puts $summary
 set stream [open $::env(RESULTS_DIR)/6_final.summary w]
 puts $stream $summary

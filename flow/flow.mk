@@ -168,17 +168,20 @@ $(LATE_DIR)/6_final.gds: $(BUILD_DIR)/route/global.def $(STAMPS)/route.sha
 	cat $(LATE_DIR)/6_final.summary
 
 # ROUTE CHECK
-# Router DRC markers and negative slack fail unless signoff/pending lists
-# them. The second target feeds the check a summary with both and an empty
-# list, and must see it fail.
+# Router DRC markers, negative slack and slew or capacitance violations
+# fail unless signoff/pending lists them. The second target feeds the check
+# a summary with all of them and one with slew violations alone, each with
+# an empty list, and must see both fail.
 .PHONY: check-route check-route-bad
 check-route: $(LATE_DIR)/6_final.gds
 	python3 $(PROJECT_DIR)/flow/check_route.py $(LATE_DIR)/6_final.summary $(PROJECT_DIR)/signoff/pending $(DESIGN)
 
 check-route-bad:
-	if python3 $(PROJECT_DIR)/flow/check_route.py $(PROJECT_DIR)/tests/cases/route_summary_bad.txt \
-	    $(PROJECT_DIR)/tests/cases/pending_empty.txt $(DESIGN); then \
-	    echo "check_route passed a failing summary"; exit 1; fi
+	for summary in route_summary_bad.txt route_summary_slew_bad.txt; do \
+	    if python3 $(PROJECT_DIR)/flow/check_route.py $(PROJECT_DIR)/tests/cases/$$summary \
+	        $(PROJECT_DIR)/tests/cases/pending_empty.txt $(DESIGN); then \
+	        echo "check_route passed the failing summary $$summary"; exit 1; fi; \
+	done
 
 # EQUIVALENCE
 # The synthesized netlist and the routed netlist against the RTL. The routed
