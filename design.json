@@ -71,7 +71,7 @@
    "+test=hazards",
    "+test=eviction,victims",
    "+test=broadcast",
-   "+test=stalls",
+   "+test=stalls,backlog",
    "+test=timeouts,flush",
    "+test=hash",
    "+test=soak +seed=4"

@@ -11,7 +11,7 @@ RUNS=(
   "+test=hazards"
   "+test=eviction,victims"
   "+test=broadcast"
-  "+test=stalls"
+  "+test=stalls,backlog"
   "+test=timeouts,flush"
   "+test=hash"
   "+test=soak +seed=4"
