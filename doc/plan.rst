@@ -609,8 +609,15 @@ measured at ``BANKS`` = 4.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 7bc0e57 (``rtl/``, ``BANKS`` = 4)
-for release 1.2. It adds two changes to the freeze of release 1.1 (commit
+The RTL of release 1.4 (commit dfd8a5d) is release 1.2's freeze with three
+changes: the first-event logs of release 1.3 (interface note, section
+"Logs"), a tracker held out of allocation until its clear-busy write has
+reached the table, and the snoop queues' discard on ``ACK_FLUSH`` (run
+trackers_01). Release 1.4 is a new layout run of that RTL on the same
+outline.
+
+Release 1.2's freeze is the state of commit 7bc0e57 (``rtl/``, ``BANKS`` =
+4). It adds two changes to the freeze of release 1.1 (commit
 9e80079). The sharer-table way wrappers clock their macros through a clock
 gate, since the ways' clock pins drew 45 mW of release 1.1's macro power and
 the testbench's way model now applies error injections without a clock edge

@@ -89,3 +89,5 @@ signoff_09,make signoff --record side by side on a clean clone of b97b8aa (relea
 signoff_09r,signoff run --release of release 1.2's configuration on the build of signoff_09 (SIGNOFF FAIL: the access rate goal; 28 passed; record 17 of 17),4,91558,14802,39118,,38.9,0.0,5.1,,0,signoff_09.rst
 signoff_09re,signoff run --release of the ECO configuration on the build of signoff_09 (SIGNOFF FAIL: the access rate goal; 29 passed; record 17 of 17),4,91667,14812,39118,,38.9,0.0,4.3,,0,signoff_09.rst
 ci_09,CI from a clean clone of ee07a6b (40 steps incl. the log mutants; 1636 s at 4 threads; ECO layout left to make signoff),4,91558,,39118,,30.0,0.0,7.0,within free tracks,0,ci_09.rst
+trackers_01,new layout run of release 1.4's RTL and SDC on the working build (tracker held until its clear-busy write; ACK_FLUSH drops queued snoops; RAM check derates; slew repair with scan_en free; hand-off hold bounds set again; 27 hand-written mutants killed),4,92974,14944,39118,,46.9,0.0,5.3,within free tracks,0,trackers_01.rst
+ci_10,CI from a clean clone of dfd8a5d (release 1.4; 42 steps incl. macro-slack and the hand-written mutants; 1989 s at 4 threads beside signoff_10),4,92974,,39118,,46.9,0.0,5.3,within free tracks,0,ci_10.rst
