@@ -9,16 +9,16 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The views come from release 1.2, commit 36c2aff (RTL freeze 7bc0e57), in
-run signoff_07: ``make signoff`` on a clean checkout, whose own checks build
-the views (``make handoff``) before the sign-off run. Release 1.2 keeps the
-outline, pins, grid and bumps of release 1.0 and gates the clock of every
-RAM. The power and drop figures below are release 1.2's (run signoff_07).
-The clock and port timing figures of section "Clock" were measured on
-release 1.3's layout, the functional ECO on release 1.2's routed database
-(run eco_01). The other layout figures were measured on release 1.1 (commit
-f5aa375, run signoff_05) and were not measured again, except where a table
-names a release 1.2 run. The design is not signed off. The table access
+The views come from release 1.4, in run signoff_10: ``make signoff`` on a
+clean checkout, whose own checks build the views (``make handoff``) before
+the sign-off run. Release 1.4 is a new layout run from synthesis, not an
+ECO. The clock and port timing figures of section "Clock" and the scan
+chains of section "Scan" were measured on its layout (run signoff_10). The
+power and drop figures below are release 1.4's (run signoff_10). Releases
+1.2 to 1.4 keep the outline, pins, grid and bumps of release 1.0 and gate
+the clock of every RAM. The other layout figures were measured on release 1.1
+(commit f5aa375, run signoff_05) and were not measured again, except where
+a table names a later run. The design is not signed off. The table access
 rate under spread traffic is still open (*Mackenzie-BIR plan*, section
 "Throughput under spread traffic"), and the README gives the sign-off
 verdict.
@@ -102,16 +102,18 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 81.7 mW with the macro power above, about 5.8 mA a bump at 0.7 V
+     - 81.6 mW with the macro power above, about 5.8 mA a bump at 0.7 V
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 0.86% on ``VDD`` (6.0 mV) and 0.95% on ``VSS`` (6.7 mV), against a limit of 3%
+     - 0.91% on ``VDD`` (6.4 mV) and 0.95% on ``VSS`` (6.7 mV), against a
+       limit of 3%
 
-The power and drop figures are those of run signoff_07, on the release 1.2
+The power and drop figures are those of run signoff_10, on the release 1.4
 layout, within the power goal of 90 mW (*Mackenzie-BIR plan*, section
-"Power"). There the worst point of ``VDD`` is a cell at (115.6, 167.7) um
-and that of ``VSS`` a clock buffer at (66.2, 95.0) um. In release 1.1 (run signoff_05) the worst point of ``VDD`` was a
-leaf buffer of the clock tree at (116.1, 210.9) um, and that of ``VSS`` a
-sharer-table way of bank 2 at (77.6, 22.9) um. The drop depends on where
+"Power"). There the worst point of ``VDD`` is a leaf buffer of the clock
+tree at (51.8, 210.3) um and that of ``VSS`` a buffer of the RAM clock
+tree at (66.5, 21.1) um. In release 1.2 (run signoff_07) they were a cell
+at (115.6, 167.7) um and a clock buffer at (66.2, 95.0) um. The drop
+depends on where
 the bump array falls on the block, so an array that is moved against the
 positions above invalidates the result. The grid is described in
 *Mackenzie-BIR plan*, section "Power grid".
@@ -120,9 +122,9 @@ Clock
 -----
 
 Every register, clock gate and RAM runs on ``clk``, and the tree starts at
-the south pin. The figures below were measured on release 1.3's layout, the
-functional ECO on release 1.2's routed database (run eco_01, ``make
-port-skew``, ``make handoff`` and the Liberty models made from it).
+the south pin. The figures below were measured on release 1.4's layout
+(run signoff_10, ``make port-skew``, ``make handoff`` and the Liberty models
+made from it).
 
 .. list-table::
    :header-rows: 1
@@ -132,18 +134,18 @@ port-skew``, ``make handoff`` and the Liberty models made from it).
      - Fast corner
    * - Clock arrival at the port registers, min, mean and max (derates
        included)
-     - 346.5, 358.9, 370.8 ps
-     - 196.7, 207.6, 218.8 ps
+     - 378.5, 391.2, 402.5 ps
+     - 223.4, 233.0, 244.3 ps
    * - Port-register skew (target 30 ps)
-     - 24.3 ps
-     - 22.1 ps
+     - 24.0 ps
+     - 20.8 ps
    * - Liberty clock tree path at 0 ps clock slew, rising, min and max
        (no derates)
-     - 280.8, 328.8 ps
-     - 166.8, 203.3 ps
+     - 323.6, 382.3 ps
+     - 193.1, 231.4 ps
    * - ``clk`` pin capacitance
-     - 12.6 fF
-     - 12.8 fF
+     - 4.6 fF
+     - 4.8 fF
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the edge at ``clk``. The functional budgets are fixed by the
@@ -161,22 +163,22 @@ specification's limits. To place them against the edge at the block's
      - Block needs, fast
    * - Host inputs (``pNN_*``)
      - 0 to 500 ps
-     - 358.9 to 858.9 ps
-     - 304.2 to 899.9 ps
-     - 207.6 to 707.6 ps
-     - 176.8 to 905.4 ps
+     - 391.2 to 891.2 ps
+     - 326.1 to 931.9 ps
+     - 233.0 to 733.0 ps
+     - 198.0 to 923.8 ps
    * - AHB-Lite inputs, ``tick``, ``rst_n``
      - 0 to 350 ps
-     - 358.9 to 708.9 ps
-     - 283.2 to 746.0 ps
-     - 207.6 to 557.6 ps
-     - 173.9 to 835.4 ps
+     - 391.2 to 741.2 ps
+     - 318.5 to 794.8 ps
+     - 233.0 to 583.0 ps
+     - 195.3 to 865.6 ps
    * - ``scan_in``
      - 0 to 350 ps
-     - 358.9 to 708.9 ps
-     - 289.5 to 952.1 ps
-     - 207.6 to 557.6 ps
-     - 172.2 to 959.1 ps
+     - 391.2 to 741.2 ps
+     - 287.7 to 950.9 ps
+     - 233.0 to 583.0 ps
+     - 187.9 to 971.3 ps
 
 .. list-table:: Outputs in functional mode, times after the edge at ``clk``
    :header-rows: 1
@@ -189,22 +191,22 @@ specification's limits. To place them against the edge at the block's
      - Budget needs, fast
    * - Host outputs (``pNN_*``)
      - 480 ps
-     - 433.0 to 710.3 ps
-     - 366.9 to 800.9 ps
-     - 238.7 to 426.9 ps
-     - 215.6 to 649.6 ps
+     - 456.9 to 715.1 ps
+     - 399.2 to 833.2 ps
+     - 257.8 to 426.5 ps
+     - 241.0 to 675.0 ps
    * - AHB-Lite outputs
      - 350 ps
-     - 477.9 to 782.4 ps
-     - 366.9 to 930.9 ps
-     - 269.7 to 402.6 ps
-     - 215.6 to 779.6 ps
+     - 507.1 to 772.4 ps
+     - 399.2 to 963.2 ps
+     - 287.1 to 411.4 ps
+     - 241.0 to 805.0 ps
    * - ``scan_out``
      - 350 ps
-     - 489.9 to 755.9 ps
-     - 366.9 to 930.9 ps
-     - 261.3 to 420.6 ps
-     - 215.6 to 779.6 ps
+     - 564.3 to 790.4 ps
+     - 399.2 to 963.2 ps
+     - 312.2 to 443.9 ps
+     - 241.0 to 805.0 ps
 
 "Block needs" is the earliest change that holds every input register
 (worst hold plus the 8 ps hold uncertainty) and the latest arrival that
@@ -217,17 +219,15 @@ among them, with the functional SDC's driving cell
 port-skew``, which drives ``clk`` in the same way, so the times in these
 tables hold for a ``clk`` driven by that cell. Release 1.1's figures were
 taken with no driving cell on the inputs and cannot be compared with
-these. The SDC's reference register, which lies nearest the mean, can
-differ from it by several picoseconds (its late arrival is 8 ps before the
-mean at the slow corner and 6 ps at the fast corner). Sign-off
-times hold against that register's early arrival, which lies about 31 ps
-before the late mean at the fast corner, so the hold margins read from
-this table are larger than sign-off's. Sign-off's figure for release 1.3
-is in the record of run eco_01. The tightest points are the host outputs'
-early clock-to-output at the fast corner (23.1 ps inside the budget, at
-``p02_snp_data[28]``), the host inputs' hold at the fast corner (30.8 ps,
-at ``p08_req_data[35]``) and the AHB-Lite inputs' setup at the slow corner
-(37.1 ps, at ``ahb_haddr[4]``). In shift mode every port has 3 ns from the
+these. The SDC's reference register lies nearest the mean but not on it,
+and its offset from the mean was not measured on this layout. Sign-off
+times hold against that register's early arrival, which lies before the
+late mean, so the hold margins read from this table are larger than
+sign-off's. The tightest points are the host outputs' early
+clock-to-output at the fast corner (16.8 ps inside the budget, at
+``p07_cpl_data[12]``), the host inputs' hold at the fast corner (35.0 ps,
+at ``p00_req_data[8]``) and the AHB-Lite inputs' hold at the fast corner
+(37.7 ps, at ``ahb_hwdata[11]``). In shift mode every port has 3 ns from the
 mean arrival, at a 10 ns period.
 
 The Liberty models are timed with a propagated clock. Under an ideal clock
@@ -252,7 +252,7 @@ and table-window accesses get wait states. Then ``STATUS[0]`` rises, every
 ``pNN_req_ready`` rises and each port receives its four acknowledgment
 credits, one a cycle on ``pNN_ack_credit``. In the gate-level reset check
 of the routed netlist, ``pNN_req_ready`` rose on every port 260 cycles after
-``rst_n`` rose, with a reset of 4 cycles (run signoff_05). A host may send
+``rst_n`` rose, with a reset of 4 cycles (run signoff_10). A host may send
 its first request in the first cycle in which its ``pNN_req_ready`` is
 high. The
 hosts must be reset with the slice. See *Mackenzie-BIR interface*, section
@@ -287,18 +287,18 @@ The block has full scan in 16 chains, from ``scan_in[k]`` to
 functional operation, as both Liberty models assume. In shift mode the
 RAM chip enables are held off. Shift runs at 100 MHz.
 
-.. list-table:: Chains of the routed netlist (run signoff_05, scan check)
+.. list-table:: Chains of the routed netlist (run signoff_10, scan check)
    :header-rows: 1
 
    * - Chains
      - Flops each
      - Data at ``scan_out``
    * - 0 to 9
-     - 1,276
-     - as shifted in
-   * - 10 to 15
-     - 1,275
+     - 1,281
      - inverted
+   * - 10 to 15
+     - 1,280
+     - as shifted in
 
 The scan flops have an inverting output only, so a chain with an odd number
 of flops returns its data inverted.
@@ -443,20 +443,23 @@ the 1.3 ps tolerance, and every port above 15 fF is. The bounds hold for
 this driving cell. Buffers at the long port nets' pins would remove the
 input misses, which was not tried on release 1.1.
 
-The tables above are release 1.1's. For the release 1.2 views (run
-cells_03, built again in run signoff_07) the bounds to add are those of
-the project's port-timing misses list: input hold at the slow corner
-``p*_req_data[*]`` 15.5 ps, ``p*_ack_data[*]`` 12.5 ps, ``scan_in[*]``
-9.0 ps, ``p*_snp_ready`` 6.5 ps, ``p*_cpl_ready`` 6.0 ps, ``p*_req_valid``
-5.0 ps, ``ahb_hwdata[*]`` and ``ahb_haddr[*]`` 4.5 ps, ``p*_ack_valid``
-2.5 ps and ``tick`` 2.0 ps; at the fast corner 9.5, 7.0, 6.5, 4.5, 5.0,
-4.0, 4.0 and 2.0 ps for the same groups (``tick`` within the tolerance);
-early clock-to-output 4.5 ps slow and 4.0 ps fast. The slow model of
-release 1.2 is also 6.1 ps optimistic for the setup of ``p11_cpl_ready``
-and the fast one 7.2 ps (bounds 6.5 and 7.5 ps), again through a full
-adder's ``CON`` to ``SN`` arc; ``p07_cpl_ready`` and ``p15_cpl_ready`` keep
-listed setup bounds of 6.0 and 12.5 ps, though both are within the
-tolerance on these views.
+The tables above are release 1.1's. For the release 1.4 views (run
+signoff_10) the bounds to add are those of the project's port-timing misses
+list. Input hold at the slow corner: ``p*_req_data[*]`` 15.5 ps,
+``p*_ack_data[*]`` 14.5 ps, ``scan_in[*]`` 9.0 ps, ``ahb_hwdata[*]``
+7.0 ps, ``p*_snp_ready`` 6.5 ps, ``p*_cpl_ready`` and ``ahb_hready``
+6.0 ps, ``p*_req_valid`` 5.0 ps, ``ahb_haddr[*]``, ``ahb_htrans[*]`` and
+``ahb_hsel`` 4.5 ps, ``p*_ack_valid`` 2.5 ps, ``tick`` and ``rst_n``
+2.0 ps. At the fast corner: ``p*_req_data[*]`` 9.5 ps, ``p*_ack_data[*]``
+8.5 ps, ``scan_in[*]`` 6.5 ps, ``p*_cpl_ready`` 5.0 ps, ``p*_snp_ready``
+and ``ahb_hwdata[*]`` 4.5 ps, ``p*_req_valid``, ``ahb_haddr[*]``,
+``ahb_hready`` and ``ahb_htrans[*]`` 4.0 ps, ``ahb_hsel`` 3.5 ps and
+``p*_ack_valid`` 2.0 ps. Early clock-to-output: 4.5 ps slow and 4.0 ps
+fast. The largest input-hold figures of these views are 13.9 ps (slow) and
+8.0 ps (fast) at ``p03_ack_data[0]``. The list keeps setup bounds for
+``p07_cpl_ready``, ``p11_cpl_ready`` and ``p15_cpl_ready`` from earlier
+layouts (a full adder's ``CON`` to ``SN`` arc that the model writer skips),
+though every port's setup is within the 5 ps tolerance on these views.
 
 With an ideal edge at the inputs instead, the models' setup tables rise
 more slowly with the edge than flat timing does (up to 7.9 ps optimistic
@@ -468,11 +471,11 @@ to their setup.
 Not checked
 -----------
 
-- The sign-off run signoff_05 passed every check of the release 1.1
-  layout but two goals, the table access rate and the power. Its DRC check
-  draws 88 of the die's 437 windows, and the draws of seeds 2 and 3 on
-  the same GDS were clean as well (runs signoff_05b and signoff_05c); the
-  other windows were not checked. LVS traced the GDS's metal and vias to the cells'
+- The sign-off run signoff_10 passed every check of the release 1.4
+  layout but the goal on the table access rate. Its DRC check draws 88 of
+  the die's 437 windows; other windows were not checked on this GDS (on
+  release 1.1's, the draws of seeds 2 and 3 were clean as well, runs
+  signoff_05b and signoff_05c). LVS traced the GDS's metal and vias to the cells'
   pins, because the kit has no device-level LVS deck.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
   shift timing at the top was not checked. It can be timed flat with the
@@ -481,8 +484,8 @@ Not checked
   from the top was not tried.
 - The RAM models have typical timing only, at both corners. No port path
   passes through a RAM, but the models' internal paths and their minimum
-  period (927.0 ps slow, 628.1 ps fast) are estimates, as are the power and
-  drop figures, which take the RAMs' typical power.
+  period (907.7 ps slow, 642.0 ps fast, run signoff_10) are estimates, as
+  are the power and drop figures, which take the RAMs' typical power.
 - The kit has one set of RC figures, so the fast Liberty model was written
   with the same parasitics as the slow one, those of the slow corner.
 - The port-timing check drives the ports with the functional SDC's

@@ -317,8 +317,8 @@ What a host must do
   ``ACK_FLUSH`` write of its bit, the host must not acknowledge a snoop that
   it took before the write.
 - Allow ``pNN_snp_valid`` to fall without ``pNN_snp_ready`` after an
-  ``ACK_FLUSH`` write of its bit, which withdraws a presented snoop. At no
-  other time is a snoop withdrawn.
+  ``ACK_FLUSH`` write of its bit, which withdraws a presented snoop. Reset
+  aside, a snoop is withdrawn at no other time.
 - Write back and drop a modified copy of a line before sending
   ``RD_SHARED`` for it.
 - A host that receives a snoop for a line while one of its own requests for

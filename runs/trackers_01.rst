@@ -1,5 +1,5 @@
 Run trackers_01: two tracker faults, the RAM check derates and a new layout
-==========================================================================
+===========================================================================
 
 Release 1.3 had two faults that show at the ports, and one constraint that
 did not do what its comment said. All three touch the RTL or the SDC, so
@@ -192,9 +192,9 @@ a small change of the netlist.
    * - Figure
      - Release 1.3 (ECO, eco_01)
      - Release 1.4 (this build)
-   * - Synthesized cells
+   * - Synthesized cells (sign-off's count)
      - 76,541
-     - 77,184
+     - 77,166
    * - Standard cells after routing (fill, decap and taps aside)
      - 91,667
      - 92,974
