@@ -473,9 +473,9 @@ Not checked
 
 - The sign-off run signoff_10 passed every check of the release 1.4
   layout but the goal on the table access rate. Its DRC check draws 88 of
-  the die's 437 windows; other windows were not checked on this GDS (on
-  release 1.1's, the draws of seeds 2 and 3 were clean as well, runs
-  signoff_05b and signoff_05c). LVS traced the GDS's metal and vias to the cells'
+  the die's 437 windows, and the draws of seeds 2 and 3 on the same GDS
+  were clean as well (runs signoff_10b and signoff_10c); the other windows
+  were not checked. LVS traced the GDS's metal and vias to the cells'
   pins, because the kit has no device-level LVS deck.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
   shift timing at the top was not checked. It can be timed flat with the

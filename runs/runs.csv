@@ -92,3 +92,5 @@ ci_09,CI from a clean clone of ee07a6b (40 steps incl. the log mutants; 1636 s a
 trackers_01,new layout run of release 1.4's RTL and SDC on the working build (tracker held until its clear-busy write; ACK_FLUSH drops queued snoops; RAM check derates; slew repair with scan_en free; hand-off hold bounds set again; 27 hand-written mutants killed),4,92974,14944,39118,,46.9,0.0,5.3,within free tracks,0,trackers_01.rst
 ci_10,CI from a clean clone of dfd8a5d (release 1.4; 42 steps incl. macro-slack and the hand-written mutants; 1989 s at 4 threads beside signoff_10),4,92974,,39118,,46.9,0.0,5.3,within free tracks,0,ci_10.rst
 signoff_10,make signoff --record on a clean clone of dfd8a5d (release 1.4: SIGNOFF OPEN with only the access rate goal open; 27 passed; every own check passed; 6407 s),4,92974,14944,39118,,44.5,0.0,4.9,within free tracks,0,signoff_10.rst
+signoff_10b,DRC draw of seed 2 on the signoff_10 GDS (pass; 1231 s),4,,,,,,,,,,signoff_10.rst
+signoff_10c,DRC draw of seed 3 on the signoff_10 GDS (pass; 1236 s),4,,,,,,,,,,signoff_10.rst

@@ -83,6 +83,15 @@ The record check is not applicable under ``--record``: the run wrote its
 15 figures to ``runs/signoff.csv``. Against release 1.2's record the wire
 length fell by 3.7% and setup slack rose by 5.6 ps with the new layout.
 
+After the run, ``signoff run --only drc --seed 2`` and ``--seed 3`` on the
+same clone and GDS (runs signoff_10b and signoff_10c, side by side, -j 4
+each) drew 88 other windows each and passed, in 1,231 and 1,236 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1231 s     (seed 2)
+   PASS  drc          3 of 3 items passed, 1236 s     (seed 3)
+
 Not run here: ``signoff run --release`` on this build (under it the open
 goal fails the run, as in runs signoff_07r and signoff_09r), and the DRC
-deck on other windows than its own draw (88 of 437).
+deck on the windows that none of the three draws took.
