@@ -10,7 +10,9 @@ micro-architecture is in the plan.
 
 Every signal is synchronous to the rising edge of ``clk``. A transfer on a
 valid/ready channel happens at a rising edge where both ``valid`` and
-``ready`` are high. All outputs come straight from registers.
+``ready`` are high. All outputs come straight from registers, except
+``pNN_snp_valid``, whose register is gated by the ``ACK_FLUSH`` pulse (see
+Timeouts).
 
 Ports
 -----
@@ -315,10 +317,11 @@ What a host must do
 - Take every snoop and acknowledge it, with the tracker number and
   generation copied, without waiting on its own traffic. After an
   ``ACK_FLUSH`` write of its bit, the host must not acknowledge a snoop that
-  it took before the write.
-- Allow ``pNN_snp_valid`` to fall without ``pNN_snp_ready`` after an
-  ``ACK_FLUSH`` write of its bit, which withdraws a presented snoop. Reset
-  aside, a snoop is withdrawn at no other time.
+  it took before the write, the edge that ends the write's data phase
+  included.
+- Allow ``pNN_snp_valid`` to fall without ``pNN_snp_ready`` in the cycle
+  after the data phase of an ``ACK_FLUSH`` write of its bit, which withdraws
+  a presented snoop. Reset aside, a snoop is withdrawn at no other time.
 - Write back and drop a modified copy of a line before sending
   ``RD_SHARED`` for it.
 - A host that receives a snoop for a line while one of its own requests for
@@ -358,6 +361,13 @@ written host that the host has not yet taken, so a snoop issued before the
 flush never reaches the host afterwards and its answer cannot complete a
 later use of its tracker. Snoops that the slice sends after the write belong
 to invalidations that still await the host and are delivered.
+
+Counted from the write's data phase as cycle 0, ``pNN_snp_valid`` of a
+written host is low in cycles 1 and 2. A snoop presented in cycle 0 can
+therefore be taken only at the edge that ends the data phase, which counts
+as before the write, and is withdrawn afterwards. From cycle 3 on the host
+is presented only snoops sent after the write, and must acknowledge each
+one it takes.
 
 Registers
 ---------
@@ -399,8 +409,10 @@ and writes to them are ignored. Register accesses have no wait state.
        tracker (write after resetting those hosts). A tracker that still
        runs and is left awaiting no host completes ``DONE``. The write also
        discards the snoops queued for those hosts that the host has not
-       taken, withdrawing one presented on ``pNN_snp_valid``, and returns
-       their credits to the egress.
+       taken and returns their credits to the egress. ``pNN_snp_valid``
+       is low in the two cycles after the data phase, which withdraws a
+       presented snoop from the first cycle after it; a snoop taken at the
+       edge that ends the data phase counts as taken before the write.
      - 0
    * - 0x010
      - ``TIMEOUT_COUNT``

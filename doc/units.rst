@@ -313,9 +313,13 @@ none for ``cand_timeout``.
 
 Each snoop queue registers its bit of ``ack_flush``. One cycle after the
 owner's pulse, the cycle in which the trackers clear the flushed pending
-bits, the queue drops its four-entry buffer and its output register, so
-``snp_valid`` can fall without ``snp_ready``. A snoop that arrives from the
-fanout register in that cycle is kept.
+bits, the queue drops its four-entry buffer and its output register. A
+snoop that arrives from the fanout register in that cycle is kept.
+``snp_valid`` is the output register gated by the owner's pulse and by its
+registered copy, so it is low from the cycle after the write's data phase
+until the drop, and the host cannot take a snoop queued before the write
+after it. The queue's taken signal and credit return follow the gated
+``snp_valid``.
 
 Completion path interface
 -------------------------

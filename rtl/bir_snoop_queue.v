@@ -8,7 +8,7 @@ module bir_snoop_queue (
   /* verilator lint_off UNUSEDSIGNAL */
   input      [63:0] fan_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output reg        snp_valid,
+  output            snp_valid,
   output     [63:0] snp_data,
   input             snp_ready,
   input             flush,
@@ -21,6 +21,7 @@ module bir_snoop_queue (
   reg [1:0]  read_pointer;
   reg [1:0]  write_pointer;
   reg [2:0]  count;
+  reg        out_valid;
 
   // FLUSH
   // An ACK_FLUSH of this host drops every snoop still held here, one cycle
@@ -36,10 +37,15 @@ module bir_snoop_queue (
       flush_q <= flush;
   end
 
+  // The output register is hidden from the pulse to the drop, so a snoop
+  // queued before the write cannot be taken after it.
+  wire withheld = flush | flush_q;
+  assign snp_valid = out_valid & ~withheld;
+
   // snp_ready arrives late, so every next state is prepared for both
   // outcomes and snp_ready only selects between them.
   wire taken = snp_valid & snp_ready;
-  wire out_free = ~snp_valid | snp_ready | flush_q;
+  wire out_free = ~out_valid | taken | flush_q;
   wire buffer_empty = (count == 3'd0) | flush_q;
 
   wire [2:0] count_held = count + {2'b0, fan_valid};
@@ -77,9 +83,9 @@ module bir_snoop_queue (
   // OUTPUT REGISTER
   always @(posedge clk) begin
     if (rst_early | rst)
-      snp_valid <= 1'b0;
+      out_valid <= 1'b0;
     else if (out_free)
-      snp_valid <= ~buffer_empty | fan_valid;
+      out_valid <= ~buffer_empty | fan_valid;
   end
 
   always @(posedge clk) begin
@@ -95,7 +101,7 @@ module bir_snoop_queue (
     if (rst)
       snp_credit <= 3'd0;
     else if (flush_q)
-      snp_credit <= count + {2'd0, snp_valid};
+      snp_credit <= count + {2'd0, out_valid};
     else
       snp_credit <= {2'd0, taken};
   end
