@@ -72,7 +72,7 @@
    "+test=eviction,victims",
    "+test=broadcast",
    "+test=stalls,backlog",
-   "+test=timeouts,flush",
+   "+test=timeouts,flush,flush_window",
    "+test=hash",
    "+test=soak +seed=4"
   ],

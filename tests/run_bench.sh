@@ -12,7 +12,7 @@ RUNS=(
   "+test=eviction,victims"
   "+test=broadcast"
   "+test=stalls,backlog"
-  "+test=timeouts,flush"
+  "+test=timeouts,flush,flush_window"
   "+test=hash"
   "+test=soak +seed=4"
 )

@@ -4,7 +4,8 @@
 # design.json names that copy. rtl/ and model/ are copied beside it, so the
 # folder is a whole source tree for the simulator and for mutated copies.
 TESTBENCH_DIR = $(BUILD_DIR)/testbench
-TB_PATCHES = $(PROJECT_DIR)/tb_patch/logs.patch $(PROJECT_DIR)/tb_patch/trackers.patch
+TB_PATCHES = $(PROJECT_DIR)/tb_patch/logs.patch $(PROJECT_DIR)/tb_patch/trackers.patch \
+	$(PROJECT_DIR)/tb_patch/flush_window.patch $(PROJECT_DIR)/tb_patch/late_snoop.patch
 
 .PHONY: testbench hand-mutants hand-mutants-bad
 testbench: $(TESTBENCH_DIR)/applied
