@@ -39,10 +39,13 @@ latency-gates: $(LATENCY_NETLIST)
 
 # One far port's snp_valid leaves through one more register, so its snoops
 # arrive a cycle late. The bench must fail, and the check must fail on the
-# figure.
-latency-gates-bad: $(LATENCY_NETLIST)
+# figure. The patched testbench's copy of the netlist script finds the
+# register behind the gate that withholds snp_valid during ACK_FLUSH.
+LATE_SNOOP_SCRIPT = python3 $(TESTBENCH_DIR)/tb/gate/gate_netlist.py
+
+latency-gates-bad: $(LATENCY_NETLIST) $(TESTBENCH_DIR)/applied
 	mkdir -p $(LATENCY_DIR)/gates-bad
-	$(GATE_SCRIPT) late-snoop --port $(LATE_SNOOP_PORT) --out $(LATENCY_DIR)/gates-bad/$(DESIGN)_late.v $<
+	$(LATE_SNOOP_SCRIPT) late-snoop --port $(LATE_SNOOP_PORT) --out $(LATENCY_DIR)/gates-bad/$(DESIGN)_late.v $<
 	$(GATESIM_RUN) bench $(LATENCY_DIR)/gates-bad/$(DESIGN)_late.v $(LATENCY_DIR)/gates-bad $(GATESIM_SEED) \
 	    $(LATENCY_ARGS); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "the bench did not fail on the late snoop (exit $$status)"; exit 1; fi
