@@ -94,3 +94,8 @@ ci_10,CI from a clean clone of dfd8a5d (release 1.4; 42 steps incl. macro-slack 
 signoff_10,make signoff --record on a clean clone of dfd8a5d (release 1.4: SIGNOFF OPEN with only the access rate goal open; 27 passed; every own check passed; 6407 s),4,92974,14944,39118,,44.5,0.0,4.9,within free tracks,0,signoff_10.rst
 signoff_10b,DRC draw of seed 2 on the signoff_10 GDS (pass; 1231 s),4,,,,,,,,,,signoff_10.rst
 signoff_10c,DRC draw of seed 3 on the signoff_10 GDS (pass; 1236 s),4,,,,,,,,,,signoff_10.rst
+flush_01,new layout run of release 1.5's RTL on the working build (snp_valid gated from the ACK_FLUSH pulse to the drop; flush_window test fails on release 1.4's RTL; 32 hand-written mutants killed; p06_cpl_ready hand-off setup bounds),4,91918,14852,39118,,23.6,0.0,3.9,within free tracks,0,flush_01.rst
+ci_11,CI from a clean clone of 6f26de1 (release 1.5; 42 steps; 1668 s at 4 threads beside signoff_11),4,91918,,39118,,23.6,0.0,3.9,within free tracks,0,ci_11.rst
+signoff_11,make signoff --record on a clean clone of 6f26de1 (release 1.5: SIGNOFF OPEN with only the access rate goal open; 27 passed; every own check passed; 4773 s),4,91918,14852,39118,,14.6,0.0,6.1,within free tracks,0,signoff_11.rst
+signoff_11b,DRC draw of seed 2 on the signoff_11 GDS (pass; 1534 s),4,,,,,,,,,,signoff_11.rst
+signoff_11c,DRC draw of seed 3 on the signoff_11 GDS (pass; 1581 s),4,,,,,,,,,,signoff_11.rst

@@ -2,18 +2,18 @@ name,figure,value
 mackenzie_bir,bench_lookup_latency,8
 mackenzie_bir,bench_multicast_rate,1
 mackenzie_bir,bench_table_access_rate,0.928
-mackenzie_bir,cell_area_um2,14944.4
+mackenzie_bir,cell_area_um2,14851.9
 mackenzie_bir,core_area_um2,39118.3
 mackenzie_bir,die_area_um2,40855.7
 mackenzie_bir,excepted_endpoints,0
 mackenzie_bir,exceptions,2
-mackenzie_bir,hold_slack_ns,0.004946
+mackenzie_bir,hold_slack_ns,0.00613
 mackenzie_bir,period_ns,0.952
-mackenzie_bir,power_mw,81.6352
-mackenzie_bir,setup_slack_ns,0.044498
-mackenzie_bir,synth_cells,77166
+mackenzie_bir,power_mw,81.3134
+mackenzie_bir,setup_slack_ns,0.014562
+mackenzie_bir,synth_cells,77416
 mackenzie_bir,timed_endpoints,86725
-mackenzie_bir,wire_length_um,901186
+mackenzie_bir,wire_length_um,907501
 mackenzie_bir_eco,bench_lookup_latency,8
 mackenzie_bir_eco,bench_multicast_rate,1
 mackenzie_bir_eco,bench_table_access_rate,0.928
