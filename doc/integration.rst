@@ -9,13 +9,14 @@ die under the flip-chip bump array, which feeds it directly. These are our
 notes for the switch integrator. The port and register behaviour is in the
 interface note (*Mackenzie-BIR interface*).
 
-The views come from release 1.4, in run signoff_10: ``make signoff`` on a
+The views come from release 1.5, in run signoff_11: ``make signoff`` on a
 clean checkout, whose own checks build the views (``make handoff``) before
-the sign-off run. Release 1.4 is a new layout run from synthesis, not an
+the sign-off run. Release 1.5 is a new layout run from synthesis, not an
 ECO. The clock and port timing figures of section "Clock" and the scan
-chains of section "Scan" were measured on its layout (run signoff_10). The
-power and drop figures below are release 1.4's (run signoff_10). Releases
-1.2 to 1.4 keep the outline, pins, grid and bumps of release 1.0 and gate
+chains of section "Scan" were measured on its layout in the working build
+of run flush_01, the same DEF. The power and drop figures below are
+release 1.5's (run signoff_11). Releases 1.2 to 1.5 keep the outline,
+pins, grid and bumps of release 1.0 and gate
 the clock of every RAM. The other layout figures were measured on release 1.1
 (commit f5aa375, run signoff_05) and were not measured again, except where
 a table names a later run. The design is not signed off. The table access
@@ -102,17 +103,18 @@ are those that the block's IR result assumes.
      - 2 mW for each of the 16 sharer-table ways, 1 mW each for the
        ownership and payload RAMs, 34 mW in all
    * - Power at the workload, typical corner (estimate)
-     - 81.6 mW with the macro power above, about 5.8 mA a bump at 0.7 V
+     - 81.3 mW with the macro power above, about 5.8 mA a bump at 0.7 V
    * - Static drop in the block's own grid from these bumps (estimate)
-     - 0.91% on ``VDD`` (6.4 mV) and 0.95% on ``VSS`` (6.7 mV), against a
+     - 0.90% on ``VDD`` (6.3 mV) and 1.04% on ``VSS`` (7.3 mV), against a
        limit of 3%
 
-The power and drop figures are those of run signoff_10, on the release 1.4
+The power and drop figures are those of run signoff_11, on the release 1.5
 layout, within the power goal of 90 mW (*Mackenzie-BIR plan*, section
-"Power"). There the worst point of ``VDD`` is a leaf buffer of the clock
-tree at (51.8, 210.3) um and that of ``VSS`` a buffer of the RAM clock
-tree at (66.5, 21.1) um. In release 1.2 (run signoff_07) they were a cell
-at (115.6, 167.7) um and a clock buffer at (66.2, 95.0) um. The drop
+"Power"). There the worst point of ``VDD`` is a register of bank 1 at
+(116.4, 204.4) um and that of ``VSS`` the root buffer of a gated clock at
+(130.1, 181.4) um. In release 1.4 (run signoff_10) they were a leaf buffer
+of the clock tree at (51.8, 210.3) um and a buffer of the RAM clock tree at
+(66.5, 21.1) um. The drop
 depends on where
 the bump array falls on the block, so an array that is moved against the
 positions above invalidates the result. The grid is described in
@@ -122,8 +124,8 @@ Clock
 -----
 
 Every register, clock gate and RAM runs on ``clk``, and the tree starts at
-the south pin. The figures below were measured on release 1.4's layout
-(run signoff_10, ``make port-skew``, ``make handoff`` and the Liberty models
+the south pin. The figures below were measured on release 1.5's layout
+(run flush_01, ``make port-skew``, ``make handoff`` and the Liberty models
 made from it).
 
 .. list-table::
@@ -134,18 +136,18 @@ made from it).
      - Fast corner
    * - Clock arrival at the port registers, min, mean and max (derates
        included)
-     - 378.5, 391.2, 402.5 ps
-     - 223.4, 233.0, 244.3 ps
+     - 364.6, 377.4, 388.9 ps
+     - 206.0, 217.4, 225.9 ps
    * - Port-register skew (target 30 ps)
-     - 24.0 ps
-     - 20.8 ps
+     - 24.3 ps
+     - 19.9 ps
    * - Liberty clock tree path at 0 ps clock slew, rising, min and max
        (no derates)
-     - 323.6, 382.3 ps
-     - 193.1, 231.4 ps
+     - 294.9, 341.0 ps
+     - 175.4, 209.7 ps
    * - ``clk`` pin capacitance
-     - 4.6 fF
-     - 4.8 fF
+     - 13.4 fF
+     - 13.6 fF
 
 Port budgets count from the mean clock arrival at the port registers, not
 from the edge at ``clk``. The functional budgets are fixed by the
@@ -163,22 +165,22 @@ specification's limits. To place them against the edge at the block's
      - Block needs, fast
    * - Host inputs (``pNN_*``)
      - 0 to 500 ps
-     - 391.2 to 891.2 ps
-     - 326.1 to 931.9 ps
-     - 233.0 to 733.0 ps
-     - 198.0 to 923.8 ps
+     - 377.4 to 877.4 ps
+     - 303.5 to 891.3 ps
+     - 217.4 to 717.4 ps
+     - 184.2 to 921.6 ps
    * - AHB-Lite inputs, ``tick``, ``rst_n``
      - 0 to 350 ps
-     - 391.2 to 741.2 ps
-     - 318.5 to 794.8 ps
-     - 233.0 to 583.0 ps
-     - 195.3 to 865.6 ps
+     - 377.4 to 727.4 ps
+     - 303.0 to 768.7 ps
+     - 217.4 to 567.4 ps
+     - 182.2 to 847.2 ps
    * - ``scan_in``
      - 0 to 350 ps
-     - 391.2 to 741.2 ps
-     - 287.7 to 950.9 ps
-     - 233.0 to 583.0 ps
-     - 187.9 to 971.3 ps
+     - 377.4 to 727.4 ps
+     - 281.8 to 929.9 ps
+     - 217.4 to 567.4 ps
+     - 175.3 to 960.9 ps
 
 .. list-table:: Outputs in functional mode, times after the edge at ``clk``
    :header-rows: 1
@@ -191,22 +193,22 @@ specification's limits. To place them against the edge at the block's
      - Budget needs, fast
    * - Host outputs (``pNN_*``)
      - 480 ps
-     - 456.9 to 715.1 ps
-     - 399.2 to 833.2 ps
-     - 257.8 to 426.5 ps
-     - 241.0 to 675.0 ps
+     - 425.4 to 726.2 ps
+     - 385.4 to 819.4 ps
+     - 233.8 to 415.6 ps
+     - 225.4 to 659.4 ps
    * - AHB-Lite outputs
      - 350 ps
-     - 507.1 to 772.4 ps
-     - 399.2 to 963.2 ps
-     - 287.1 to 411.4 ps
-     - 241.0 to 805.0 ps
+     - 536.2 to 765.7 ps
+     - 385.4 to 949.4 ps
+     - 297.1 to 404.7 ps
+     - 225.4 to 789.4 ps
    * - ``scan_out``
      - 350 ps
-     - 564.3 to 790.4 ps
-     - 399.2 to 963.2 ps
-     - 312.2 to 443.9 ps
-     - 241.0 to 805.0 ps
+     - 566.5 to 770.1 ps
+     - 385.4 to 949.4 ps
+     - 301.9 to 431.2 ps
+     - 225.4 to 789.4 ps
 
 "Block needs" is the earliest change that holds every input register
 (worst hold plus the 8 ps hold uncertainty) and the latest arrival that
@@ -224,10 +226,10 @@ and its offset from the mean was not measured on this layout. Sign-off
 times hold against that register's early arrival, which lies before the
 late mean, so the hold margins read from this table are larger than
 sign-off's. The tightest points are the host outputs' early
-clock-to-output at the fast corner (16.8 ps inside the budget, at
-``p07_cpl_data[12]``), the host inputs' hold at the fast corner (35.0 ps,
-at ``p00_req_data[8]``) and the AHB-Lite inputs' hold at the fast corner
-(37.7 ps, at ``ahb_hwdata[11]``). In shift mode every port has 3 ns from the
+clock-to-output at the fast corner (8.4 ps inside the budget, at
+``p15_cpl_data[4]``), the host inputs' setup at the slow corner (13.9 ps,
+at ``p12_req_data[47]``) and the host inputs' hold at the fast corner
+(33.2 ps, at ``p05_req_data[41]``). In shift mode every port has 3 ns from the
 mean arrival, at a 10 ns period.
 
 The Liberty models are timed with a propagated clock. Under an ideal clock
@@ -252,7 +254,7 @@ and table-window accesses get wait states. Then ``STATUS[0]`` rises, every
 ``pNN_req_ready`` rises and each port receives its four acknowledgment
 credits, one a cycle on ``pNN_ack_credit``. In the gate-level reset check
 of the routed netlist, ``pNN_req_ready`` rose on every port 260 cycles after
-``rst_n`` rose, with a reset of 4 cycles (run signoff_10). A host may send
+``rst_n`` rose, with a reset of 4 cycles (run flush_01). A host may send
 its first request in the first cycle in which its ``pNN_req_ready`` is
 high. The
 hosts must be reset with the slice. See *Mackenzie-BIR interface*, section
@@ -287,7 +289,7 @@ The block has full scan in 16 chains, from ``scan_in[k]`` to
 functional operation, as both Liberty models assume. In shift mode the
 RAM chip enables are held off. Shift runs at 100 MHz.
 
-.. list-table:: Chains of the routed netlist (run signoff_10, scan check)
+.. list-table:: Chains of the routed netlist (run flush_01, scan check)
    :header-rows: 1
 
    * - Chains
@@ -443,8 +445,8 @@ the 1.3 ps tolerance, and every port above 15 fF is. The bounds hold for
 this driving cell. Buffers at the long port nets' pins would remove the
 input misses, which was not tried on release 1.1.
 
-The tables above are release 1.1's. For the release 1.4 views (run
-signoff_10) the bounds to add are those of the project's port-timing misses
+The tables above are release 1.1's. For the release 1.5 views (run
+flush_01) the bounds to add are those of the project's port-timing misses
 list. Input hold at the slow corner: ``p*_req_data[*]`` 15.5 ps,
 ``p*_ack_data[*]`` 14.5 ps, ``scan_in[*]`` 9.0 ps, ``ahb_hwdata[*]``
 7.0 ps, ``p*_snp_ready`` 6.5 ps, ``p*_cpl_ready`` and ``ahb_hready``
@@ -455,11 +457,17 @@ list. Input hold at the slow corner: ``p*_req_data[*]`` 15.5 ps,
 and ``ahb_hwdata[*]`` 4.5 ps, ``p*_req_valid``, ``ahb_haddr[*]``,
 ``ahb_hready`` and ``ahb_htrans[*]`` 4.0 ps, ``ahb_hsel`` 3.5 ps and
 ``p*_ack_valid`` 2.0 ps. Early clock-to-output: 4.5 ps slow and 4.0 ps
-fast. The largest input-hold figures of these views are 13.9 ps (slow) and
-8.0 ps (fast) at ``p03_ack_data[0]``. The list keeps setup bounds for
-``p07_cpl_ready``, ``p11_cpl_ready`` and ``p15_cpl_ready`` from earlier
-layouts (a full adder's ``CON`` to ``SN`` arc that the model writer skips),
-though every port's setup is within the 5 ps tolerance on these views.
+fast. Input setup of ``p06_cpl_ready``: 8.8 ps slow and 5.6 ps fast. The
+largest input-hold figures of these views are 14.4 ps (slow) at
+``p12_ack_data[7]`` and 6.6 ps (fast) at ``p06_req_data[22]``. The largest
+early clock-to-output figures are 3.8 ps (slow) at ``p08_cpl_data[1]`` and
+3.2 ps (fast) at ``p05_snp_data[35]``, and no late clock-to-output is
+optimistic. The models are 8.3 ps (slow) and 5.1 ps (fast) optimistic for
+the setup of ``p06_cpl_ready``, whose worst flat setup path passes a full
+adder's ``CON`` to ``SN`` arc that the model writer skips. Every other
+port's setup is within the 5 ps tolerance on these views. The list also
+keeps setup bounds for ``p07_cpl_ready`` and ``p11_cpl_ready`` (the same
+arc) and for ``p15_cpl_ready`` (cause not traced) from earlier layouts.
 
 With an ideal edge at the inputs instead, the models' setup tables rise
 more slowly with the edge than flat timing does (up to 7.9 ps optimistic
@@ -471,10 +479,10 @@ to their setup.
 Not checked
 -----------
 
-- The sign-off run signoff_10 passed every check of the release 1.4
+- The sign-off run signoff_11 passed every check of the release 1.5
   layout but the goal on the table access rate. Its DRC check draws 88 of
   the die's 437 windows, and the draws of seeds 2 and 3 on the same GDS
-  were clean as well (runs signoff_10b and signoff_10c); the other windows
+  were clean as well (runs signoff_11b and signoff_11c); the other windows
   were not checked. LVS traced the GDS's metal and vias to the cells'
   pins, because the kit has no device-level LVS deck.
 - There is no shift-mode Liberty. ``scan_en`` has no arc in the models, and
@@ -484,7 +492,7 @@ Not checked
   from the top was not tried.
 - The RAM models have typical timing only, at both corners. No port path
   passes through a RAM, but the models' internal paths and their minimum
-  period (907.7 ps slow, 642.0 ps fast, run signoff_10) are estimates, as
+  period (927.2 ps slow, 654.1 ps fast, run flush_01) are estimates, as
   are the power and drop figures, which take the RAMs' typical power.
 - The kit has one set of RC figures, so the fast Liberty model was written
   with the same parasitics as the slow one, those of the slow corner.

@@ -609,12 +609,13 @@ measured at ``BANKS`` = 4.
 RTL freeze
 ----------
 
-The RTL of release 1.4 (commit dfd8a5d) is release 1.2's freeze with three
+The RTL of release 1.5 (commit 6f26de1) is release 1.2's freeze with four
 changes: the first-event logs of release 1.3 (interface note, section
 "Logs"), a tracker held out of allocation until its clear-busy write has
-reached the table, and the snoop queues' discard on ``ACK_FLUSH`` (run
-trackers_01). Release 1.4 is a new layout run of that RTL on the same
-outline.
+reached the table, the snoop queues' discard on ``ACK_FLUSH`` (run
+trackers_01), and ``snp_valid`` withheld from the ``ACK_FLUSH`` pulse to
+that discard (run flush_01). Release 1.5 is a new layout run of that RTL on
+the same outline.
 
 Release 1.2's freeze is the state of commit 7bc0e57 (``rtl/``, ``BANKS`` =
 4). It adds two changes to the freeze of release 1.1 (commit
